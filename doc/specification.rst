@@ -1,0 +1,245 @@
+Kilkee-ZENC specification
+=========================
+
+Kilkee-ZENC is the entropy back end of one Zstandard compression engine. It takes the literals and
+sequences of one block from the match finder, chooses the cheapest literal and sequence modes,
+builds the Huffman and FSE tables and sends the finished Zstandard block on a 128-bit stream. It is
+one flat hardened block on ASAP7 with the restricted cell list, clocked at 800 MHz. The reference
+model in ``model/zenc_model.py`` is the executable form of every algorithm on this page, and the
+block produces exactly its bytes.
+
+Function
+--------
+
+You send a block of up to 4,096 source bytes (literals plus all match lengths) and up to 512
+sequences. The block leaves as a Zstandard block: a 3-byte block header and its body. Frame headers
+and checksums belong to the engine around the block.
+
+=================== ============================================================================
+Block               Chosen when
+=================== ============================================================================
+Raw_Block           the block has no sequences and no literal mode beats raw, or it is empty
+RLE_Block           the block has no sequences and one distinct literal byte
+Compressed_Block    the block has sequences, or its Huffman literals beat raw
+=================== ============================================================================
+
+The literal section of a compressed block is raw, RLE, Huffman with a new table (four streams,
+size format 2) or Huffman with the previous table (treeless). The sequence section codes each of the
+literal-length (LL), offset (OF) and match-length (ML) tables as predefined, RLE, FSE with a new
+table (table log 6), or repeat.
+
+Mode choice
+~~~~~~~~~~~
+
+The cost estimator prices every mode that is valid for the block and takes the cheapest.
+
+* Literals are priced in bytes. Raw costs 3 + n for n literals and RLE costs 4. A Huffman mode costs
+  10 bytes of headers, the tree description (new table only), its code bits rounded down to bytes
+  and 4 bytes of stream padding. A Huffman mode qualifies only when its price plus 64 bytes (four
+  output-buffer words, one per stream region) is below raw, and only for at least ``HUF_MIN``
+  literals (never fewer than 16). Ties go to raw, then RLE, then repeat, then new.
+* A sequence table is priced in sixteenths of a bit: for each code present, its count times the cost
+  of its normalized count (6 minus log2 of the count, from a table). A new FSE table adds an
+  estimate of its description, 4 + 7 x (last code + 1) bits. RLE costs one byte and needs exactly
+  one code. Repeat needs a previous table that can code every present symbol. Ties go to RLE,
+  repeat, predefined and FSE, in that order.
+
+The ratio of a block is its priced size times 256 over its source size, at most 255. The input
+unit turns the ratio of the last priced block into the search depth that it returns to the match
+finder (``DEPTH_THRESH`` and ``DEPTH_LEVEL``).
+
+Huffman code
+~~~~~~~~~~~~
+
+The code is built without sorting. Each symbol first gets the shortest length L with
+``(total + 1792 x count) << L >= total << 11``. That reserves one 2,048th of the code space for
+every possible symbol, so no length exceeds 11 and the Kraft sum stays at or below one. A pass in
+symbol order then shortens each code as far as the remaining Kraft slack allows, which leaves a
+complete code. Codes are canonical: the longest codes take the lowest values and symbols are in
+index order within a length. The tree description is FSE-compressed (two interleaved states, table
+log 6) when there are at least three weights of two distinct values and the result is below 128
+bytes, otherwise direct (at most 128 weights), otherwise the new-table mode is not valid.
+
+FSE tables
+~~~~~~~~~~
+
+Every new table has table log 6. Normalization gives each present code one slot and shares the
+remaining slots in proportion to the counts, using a 22-bit reciprocal of the total, and gives the
+remainder to the largest count. The spread and state tables are those of the Zstandard encoder.
+The predefined tables are constants.
+
+Block protocol
+--------------
+
+On the sequence stream a block is zero or more sequence words followed by one descriptor word with
+``seq_last`` set. The literal stream ends a block with ``lit_last``. Every literal word but the last
+carries 16 bytes. The last carries ``lit_bytes`` bytes (1 to 16), or none in the single word of a
+block without literals.
+
+=============== ======================================================================
+Word            Fields
+=============== ======================================================================
+sequence        ``[15:0]`` literal length, ``[31:16]`` match length, ``[63:32]`` offset value
+descriptor      ``[0]`` last block of the frame, other bits ignored
+literal         byte k at ``lit_data[8k+7:8k]``
+=============== ======================================================================
+
+The offset value is the Zstandard offset value (1 to 3 repeat offsets, otherwise offset + 3). The
+match finder keeps the repeat-offset history. When both streams of block N have ended, the input
+unit sends exactly one sideband word for block N within a few cycles. The match finder starts
+block N+1 only after that word, so output order equals input order.
+
+* ``mf_raw`` = 0 accepts block N. ``mf_depth`` is the search depth for the next block.
+* ``mf_raw`` = 1 declines block N. Nothing is emitted for it and its buffers are freed. You must send
+  block N again as literals only, with no sequences, as the next block.
+
+A block is declined when its sequence section could overflow the output buffer or when the block
+with raw literals could exceed its source size. The intake unit sums a conservative bound for that:
+4 bytes of section headers, the largest LL, ML and OF descriptions (37, 54 and 33 bytes), and the
+sequence bitstream with 6 state bits per code, each sequence's exact extra bits and the end mark.
+The block is declined when the bound plus 3 exceeds the sum of its match lengths, or when the bound
+rounded up to words exceeds 244 words. A block without sequences is never declined unless it is
+malformed.
+
+Malformed input declines the block and sets the error bit in ``STATUS``. These are malformed:
+literal lengths that overrun the block's literals, a match length below 3, an offset value of 0, a
+513th sequence, more than 256 literal words, and literals plus match lengths above 4,096. Words past
+a buffer's end are accepted and discarded, so the handshake never hangs.
+
+Pipeline
+--------
+
+Four stages work on different blocks. The literal and sequence buffers are ping-pong pairs, so block
+N+1 arrives while block N is built and encoded.
+
+============ ================================================================ ===================
+Stage        Work                                                             Cycles (4 KiB block)
+============ ================================================================ ===================
+intake       writes the literal and sequence buffers, counts literals in four  1,024 at most rate
+             histogram lanes and codes in flops, sums the bound, sideband
+build        reads and clears the lanes, builds the Huffman code and the LL,   658 worst case
+             OF, ML and weight FSE tables, prices and chooses
+encode       loads the code copies and the tree description, four Huffman     256 + 1,024
+             lanes and the sequence encoder write the output buffer
+drain        header from flops, then the regions through a 16-byte aligner    up to 257
+============ ================================================================ ===================
+
+The build budget is 1,000 cycles. The cycle model (``model/zenc_cycles.py``) gives 658 cycles in the
+worst case. Four histogram lanes accept one literal word every four cycles, so a 4 KiB block takes
+1,024 cycles of intake. The required interval is 1,024 + 4,096 / ``HUF_LANES`` cycles per 4 KiB
+block, 2,048 at four lanes. The cycle model gives 1,459 cycles for literal-only 4 KiB blocks from a
+full-rate source and 1,883 cycles when each block takes 1,816 cycles to deliver. That delivery
+bound is stated in the integration notes.
+
+The output buffer is laid out per block in words of 16 bytes. Words 0 to 7 hold the tree
+description. The sequence section takes the top words, as many as its bound needs. The four Huffman
+streams share the rest equally. A stream that outgrows its region makes the block fall back to raw
+literals, which the drain then takes from the literal buffer.
+
+A build may choose the previous Huffman table before it knows whether the previous block really
+sent that table, because that block is still encoding. The encode stage therefore checks the choice
+with a 4-bit build tag. If the table in the code copies is not the one the decoder holds, the block
+uses its own new table, or raw literals when it has none.
+
+Memories
+--------
+
+================ ===================== ===== ============== ===================================
+Instance         Macro                 Count Size (um)      Use
+================ ===================== ===== ============== ===================================
+u_lit_buf0/1     fakeram_256x128       2     16.72 x 84.0   literal ping-pong, 4 KiB each
+u_seq_buf0/1     fakeram_256x128       2     16.72 x 84.0   sequence ping-pong, 512 x 64 bits
+u_out_buf        fakeram_256x128       1     16.72 x 84.0   compressed block body
+u_hist (4 lanes) fakeregfile_64x64     4     8.36 x 28.0    literal histogram lanes
+u_code0..3       fakeram7_256x32       4     8.36 x 42.0    Huffman code copies, one per lane
+================ ===================== ===== ============== ===================================
+
+The 13 macros cover 9,362 um2. The fakerams have one typical Liberty view, so they are timed with a
+10% derate and their figures are estimates. The project's own plain models of the three macros are
+in ``tb/macros``. They start with unknown contents, because the shipped models OR each write into
+the old word. After every release of ``rst_n`` each histogram lane writes zero to its 64 words and
+counting waits for that sweep.
+
+Clocks, resets and modes
+------------------------
+
+========== =========== ========== ========== ============
+Mode       scan_mode   scan_en    clk        apb_pclk
+========== =========== ========== ========== ============
+func       0           0          1.25 ns    10 ns
+shift      1           1          10 ns      10 ns
+capture    1           0          10 ns      10 ns
+========== =========== ========== ========== ============
+
+``clk`` and ``apb_pclk`` are asynchronous. The timing targets are the slow corner (SS, 0.63 V,
+100 C) for setup, the slow and fast corners for hold, 5% OCV, 40 ps of setup uncertainty and
+10 ps of hold uncertainty. A register path has 1,210 ps after uncertainty. Synthesis and placement
+keep 20 ps more for the scan-flop swap.
+
+Each reset has its own synchronizer with asynchronous assertion and synchronous release. All other
+flops have synchronous resets, because no ASAP7 scan flop has an asynchronous one. In scan mode the
+synchronizer outputs are bypassed by the reset ports.
+
+* While ``rst_n`` is low the whole engine is in reset. ``lit_ready``, ``seq_ready``, ``mf_valid`` and
+  ``out_valid`` are low from the moment ``rst_n`` falls, not from the next edge, so no transfer
+  completes on the edge that resets the logic behind it. The APB side keeps its registers. After
+  release the histogram lanes sweep for 64 cycles, the core requests a fresh copy of the register
+  bank, and the next block starts a new frame.
+* While ``apb_presetn`` alone is low, ``apb_pready`` is low, the core keeps its shadow registers and
+  traffic goes on. After release the bank holds its reset values, and a copy brings them to the core.
+
+The APB bank crosses to the core as a qualified crossing. Each copy loads the bank into a transfer
+register that is held until acknowledged, and a request and acknowledge pair moves through two-flop
+synchronizers. A write during a pending copy starts another copy when the first ends. Status
+crosses back the same way whenever it changes. Every crossing has ``set_max_delay`` of one core
+period with ``set_false_path -hold``.
+
+Scan
+----
+
+Every flop but the reset synchronizers becomes a scan flop (``SDFH*``, with an inverting output).
+Synthesis maps plain flops to ``DFFHQN*`` with ``DFFHQx4`` barred, an odb script swaps them to
+``SDFH*`` after the floorplan, and they are stitched by location after global placement into 16
+chains in the ``clk`` domain and one in the ``apb_pclk`` domain, none longer than about 1,500 flops
+and none ending on a synchronizer's first stage. Clock gates are ``ICGx*`` cells with the test enable
+on ``scan_en``.
+
+Cell list
+---------
+
+The flow applies the approved cell list at setup with ``scripts/cell_list.py``. It removes every cell
+with a fractional drive, every cell with more than three transistors in series, and every SLVT
+flop, latch, clock gate and clock buffer. A stack is a chain of same-type transistors joined
+through nodes that touch nothing but that chain, so a keeper behind a clocked inverter does not
+lengthen it. The script checks that ``SDFH*``, ``ICGx*``, ``DFFHQN*`` and ``FAx1`` survive in LVT
+and RVT. SLVT cells stay under 25% of instances, and the routed database holds no instance outside
+the list.
+
+Floorplan and power grid
+------------------------
+
+The data enter and leave on the north edge, so the floorplan is a U from north-west to north-east.
+The macros form a north band and the logic fills the south band and the channels.
+
+* North edge, west to east: ``lit_*``, ``seq_*``, ``mf_*``, ``out_*``. East edge: APB, clocks,
+  resets and scan.
+* North-west: the literal buffers face to face, with the four histogram macros beside them.
+  North-centre: the sequence buffers face to face. North-east: the output buffer with its pins
+  facing west. The four code copies stand in a row in the south band under the literal buffers.
+* The core is 1.4 times as wide as it is high and starts at 52% utilization, counting the
+  scan-swapped cells and the macros. Halos are 2 um, and 5 um on a macro's pin side.
+* Signals route on M1 to M7. Power straps are on M8 and M9 only. Static IR drop stays within 3% per
+  rail with 3 mW per 256x128 macro and 1.5 mW per other macro.
+
+The floorplan script derives the core size from the synthesized netlist and prints it. The run
+records in ``runs/`` give the figures of each run.
+
+Verification
+------------
+
+``make test`` runs the model round trip (every model output decompresses with ``zstd -d`` to its
+source) and the top-level testbench. The bench reads the model's vectors in ``tests/cases`` and
+compares every output byte. Its runs cover every literal and sequence mode, declined and malformed
+blocks, a stream that outgrows its region, back-pressure, each reset alone in mid-traffic, APB
+writes during traffic and during a pending copy, and a sustained workload of back-to-back 4 KiB
+blocks that prints the throughput figures.
