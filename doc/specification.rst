@@ -42,7 +42,8 @@ The cost estimator prices every mode that is valid for the block and takes the c
   of its normalized count (6 minus log2 of the count, from a table). A new FSE table adds an
   estimate of its description, 4 + 7 x (last code + 1) bits. RLE costs one byte and needs exactly
   one code. Repeat needs a previous table that can code every present symbol. Ties go to RLE,
-  repeat, predefined and FSE, in that order.
+  repeat, predefined and FSE, in that order. Clearing ``fse_enable`` keeps new tables out, except
+  where no other mode can code the table (offset codes 29 to 31 without a usable previous table).
 
 The ratio of a block is its priced size times 256 over its source size, at most 255. The input
 unit turns the ratio of the last priced block into the search depth that it returns to the match

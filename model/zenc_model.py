@@ -432,7 +432,8 @@ def price_table(kind, counts, previous, config):
                 cost = sum(counts[symbol] * FSE_COST[prior_log][max(1, prior_norm[symbol])]
                            for symbol in present)
                 options[MODE_REPEAT] = (cost, None)
-    if config["fse_enable"] and len(present) >= 2:
+    # A new table is forced when no other mode can code the block
+    if (config["fse_enable"] or not options) and len(present) >= 2:
         norm = fse_normalize(counts)
         cost = 16 * (4 + 7 * (present[-1] + 1))
         cost += sum(counts[symbol] * FSE_COST[TABLE_LOG][norm[symbol]] for symbol in present)
