@@ -98,9 +98,11 @@ A block is declined when its sequence section could overflow the output buffer o
 with raw literals could exceed its source size. The intake unit sums a conservative bound for that:
 4 bytes of section headers, the largest LL, ML and OF descriptions (37, 54 and 33 bytes), and the
 sequence bitstream with 6 state bits per code, each sequence's exact extra bits and the end mark.
-The block is declined when the bound plus 3 exceeds the sum of its match lengths, or when the bound
-rounded up to words exceeds 244 words. A block without sequences is never declined unless it is
-malformed.
+The block is declined when the bound plus 3 exceeds the sum of its match lengths. A bound that
+passes this test stays under 3,300 bytes, because 512 sequences with 18 state bits and at most 31
+offset bits each, and match lengths that sum to 4,096 at most, need fewer than 26,000 bits. The
+sequence section therefore always fits the output buffer. A block without sequences is
+never declined unless it is malformed.
 
 Malformed input declines the block and sets the error bit in ``STATUS``. These are malformed:
 literal lengths that overrun the block's literals, a match length below 3, an offset value of 0, a

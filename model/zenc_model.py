@@ -395,12 +395,10 @@ def intake(literals, sequences, literal_words=None):
     if reason:
         return True, reason
     if sequences:
-        size, words = sequence_bound(sequences)
+        size, _ = sequence_bound(sequences)
         match_sum = sum(sequence[1] for sequence in sequences)
         if size + 3 > match_sum:
             return True, "bound"
-        if words > OB_WORDS - TREE_WORDS - 4:
-            return True, "region"
     return False, None
 
 
