@@ -1,0 +1,967 @@
+"""Test-case generator"""
+
+import copy
+import os
+import random
+import subprocess
+import sys
+import tempfile
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import zenc_model as zm
+
+WORDS = ("the of and to in is was for that with block table state offset literal match "
+         "length stream buffer encoder decoder symbol weight code frame header window").split()
+
+
+def text_source(rng, size):
+    out = bytearray()
+    while len(out) < size:
+        out += rng.choice(WORDS).encode()
+        out += rng.choice([b" ", b" ", b" ", b", ", b".\n"])
+    return bytes(out[:size])
+
+
+def skewed_source(rng, size, alphabet):
+    weights = [1.0 / (index + 1) ** 1.3 for index in range(len(alphabet))]
+    return bytes(rng.choices(alphabet, weights, k=size))
+
+
+def binary_source(rng, size):
+    return bytes(rng.getrandbits(8) for _ in range(size))
+
+
+def parse(history, start, end, rng, min_match=4, max_sequences=zm.MAX_SEQUENCES):
+    """Greedy match finder over the frame history; offsets go out as offset values above 3"""
+    table = {}
+    for position in range(max(0, start - 65536), start - 3):
+        table[bytes(history[position:position + 4])] = position
+    literals = bytearray()
+    sequences = []
+    anchor = start
+    position = start
+    while position + 4 <= end:
+        key = bytes(history[position:position + 4])
+        candidate = table.get(key)
+        table[key] = position
+        if candidate is not None and len(sequences) < max_sequences:
+            length = 4
+            while position + length < end and history[candidate + length] == history[position + length]:
+                length += 1
+            if length >= min_match:
+                literals += history[anchor:position]
+                sequences.append((position - anchor, length, position - candidate + 3))
+                for inner in range(position + 1, min(position + length, end - 3)):
+                    table[bytes(history[inner:inner + 4])] = inner
+                position += length
+                anchor = position
+                continue
+        position += 1
+    literals += history[anchor:end]
+    return bytes(literals), sequences
+
+
+def blocks_from_source(rng, source, block_size=4096, last_at_end=True, allow_matches=True):
+    """Blocks as [literals, sequences, last, source slice]"""
+    blocks = []
+    for start in range(0, len(source), block_size):
+        end = min(len(source), start + block_size)
+        if allow_matches:
+            literals, sequences = parse(source, start, end, rng)
+        else:
+            literals, sequences = source[start:end], []
+        blocks.append([literals, sequences, False, source[start:end]])
+    if not blocks:
+        blocks.append([b"", [], False, b""])
+    if last_at_end and blocks:
+        blocks[-1][2] = True
+    return blocks
+
+
+def rebuild(blocks):
+    """Source bytes that the blocks describe, offsets as offset values above 3"""
+    out = bytearray()
+    for literals, sequences, *_ in blocks:
+        cursor = 0
+        for literal_length, match_length, offset_value in sequences:
+            out += literals[cursor:cursor + literal_length]
+            cursor += literal_length
+            offset = offset_value - 3
+            for _ in range(match_length):
+                out.append(out[-offset])
+        out += literals[cursor:]
+    return bytes(out)
+
+
+def literal_words(literals):
+    words = []
+    if not literals:
+        return [(0, 0)]
+    for start in range(0, len(literals), 16):
+        chunk = literals[start:start + 16]
+        words.append((len(chunk), int.from_bytes(chunk, "little")))
+    return words
+
+
+def sequence_word(sequence):
+    literal_length, match_length, offset_value = sequence
+    return literal_length | (match_length << 16) | (offset_value << 32)
+
+
+def output_words(data):
+    words = []
+    for start in range(0, len(data), 16):
+        chunk = data[start:start + 16]
+        words.append((len(chunk), int.from_bytes(chunk, "little")))
+    return words
+
+
+def expand(history, literals, sequences):
+    """Source bytes of one block, given the frame's source before it"""
+    out = bytearray(history)
+    cursor = 0
+    for literal_length, match_length, offset_value in sequences:
+        out += literals[cursor:cursor + literal_length]
+        cursor += literal_length
+        offset = offset_value - 3
+        assert 0 < offset <= len(out), "offset reaches before the frame"
+        for _ in range(match_length):
+            out.append(out[-offset])
+    out += literals[cursor:]
+    return bytes(out[len(history):])
+
+
+# APB registers
+REG_ID = 0x000
+REG_CTRL = 0x004
+REG_HUF_MIN = 0x008
+REG_DEPTH_THRESH = 0x00C
+REG_DEPTH_LEVEL = 0x010
+REG_STATUS = 0x014
+REG_BLOCKS = 0x018
+ID_VALUE = 0x5A450100
+RESET_BANK = {REG_CTRL: 0xF, REG_HUF_MIN: 0x40, REG_DEPTH_THRESH: 0xF0C08040, REG_DEPTH_LEVEL: 0x000148CF}
+RW_MASK = {REG_CTRL: 0xF, REG_HUF_MIN: 0x1FFF, REG_DEPTH_THRESH: 0xFFFFFFFF, REG_DEPTH_LEVEL: 0xFFFFF}
+DEPTH_FIELDS = ("depth_thresh", "depth_level")
+STATUS_ERROR = 0x1
+STATUS_PENDING = 0x2
+
+
+def bank_config(bank):
+    control = bank[REG_CTRL]
+    return {
+        "huf_enable": control & 1,
+        "huf_repeat_enable": (control >> 1) & 1,
+        "fse_enable": (control >> 2) & 1,
+        "seq_repeat_enable": (control >> 3) & 1,
+        "huf_min": bank[REG_HUF_MIN] & 0x1FFF,
+        "depth_thresh": bank[REG_DEPTH_THRESH],
+        "depth_level": bank[REG_DEPTH_LEVEL] & 0xFFFFF,
+    }
+
+
+def output_fields(config):
+    return {key: value for key, value in config.items() if key not in DEPTH_FIELDS}
+
+
+class Track:
+    """One configuration that the core may hold, with the encoder state it implies"""
+
+    def __init__(self, config, encoder=None, ratios=None):
+        self.encoder = encoder or zm.Encoder(config)
+        self.encoder.config = dict(config)
+        self.ratios = list(ratios or [])
+
+    def fork(self, config):
+        return Track(config, copy.deepcopy(self.encoder), self.ratios)
+
+    def depth_mask(self):
+        """Depths from the ratio of either of the last two priced blocks, or from the reset value"""
+        candidates = self.ratios[-2:]
+        if len(candidates) < 2:
+            candidates = candidates + [0]
+        mask = 0
+        for ratio in candidates:
+            mask |= 1 << self.encoder.depth(ratio)
+        return mask
+
+
+class CaseWriter:
+    """Writes one case file for the top-level bench, a line per record (numbers in hex where marked):
+
+    B index last declined literal_words sequences depth(hex) depth_mask(hex)   a block follows
+    L bytes(hex) last data(hex)      literal word        S data(hex)   sequence word
+    D data(hex)                      descriptor word     R ratio(hex)  model's ratio of the block
+    O bytes(hex) last data(hex)      expected output     E             end of the block
+    C words          the next block is cut by a core reset once this many literal words are accepted
+    X core wait hold trigger         core reset after wait cycles (after the next output word if trigger)
+    X apb wait hold addr mask value  APB reset in the background, then a read in its first cycle
+    W addr data error                APB write           Q addr mask value error   APB read and compare
+    U addr mask value                poll until equal    P cycles      pause
+    F                                wait for every expected output word
+    T cycles                         deliver each following block over this many cycles (0: full rate)
+    Y percent seed                   out_ready high this often      V percent seed   source valid this often
+    Z name skip                      print FIGURE name, the cycles between out_last words after skip blocks
+    """
+
+    def __init__(self, name, title, bank=None):
+        self.name = name
+        self.lines = ["# " + title, "# generated by model/gen_cases.py; do not edit"]
+        self.bank = dict(RESET_BANK)
+        if bank:
+            self.bank.update(bank)
+        self.tracks = [Track(bank_config(self.bank))]
+        self.history = bytearray()
+        self.count = 0
+        self.emitted = 0
+        self.declined = 0
+        self.flushed = True
+        self.pending = False
+        self.plans = []
+        self.contrasts = []
+
+    @property
+    def encoder(self):
+        return self.tracks[0].encoder
+
+    def block(self, literals, sequences, last, words=None, expect_decline=None, expect_reason=None):
+        """Adds one block as the match finder sends it, with the model's expected output"""
+        assert not self.pending, (self.name, "a configuration change waits for sync")
+        declined, reason = zm.intake(literals, sequences, len(words) if words else None)
+        if expect_decline is not None:
+            assert declined == expect_decline, (self.name, reason)
+        if expect_reason is not None:
+            assert reason == expect_reason, (self.name, reason, expect_reason)
+        depth = self.encoder.depth()
+        mask = 0
+        for track in self.tracks:
+            mask |= track.depth_mask()
+        words = words or literal_words(literals)
+        self.lines.append("B %d %d %d %d %d %x %04x" % (self.count, int(last), int(declined), len(words),
+                                                       len(sequences), depth, mask))
+        self.add_words(words, sequences, last)
+        plan = None
+        if declined:
+            self.declined += 1
+        else:
+            _, region = zm.sequence_bound(sequences)
+            results = []
+            for track in self.tracks:
+                plan = track.encoder.build(literals, sequences, last)
+                data = track.encoder.encode(plan, region)
+                track.ratios.append(plan["ratio"])
+                results.append((plan, data))
+            plan, data = results[0]
+            for other, other_data in results[1:]:
+                assert other_data == data, (self.name, self.count, "configurations give different output")
+            for contrast in self.contrasts:
+                other = contrast[0].encoder.build(literals, sequences, last)
+                if contrast[0].encoder.encode(other, region) != data:
+                    contrast[1] = True
+            self.lines.append("R %02x" % plan["ratio"])
+            words_out = output_words(data)
+            for index, (count, value) in enumerate(words_out):
+                self.lines.append("O %02x %d %032x" % (count, int(index == len(words_out) - 1), value))
+            self.history += expand(self.history, literals, sequences)
+            if last:
+                self.history = bytearray()
+            self.emitted += 1
+        self.lines.append("E")
+        self.plans.append(plan)
+        self.count += 1
+        self.flushed = False
+        return declined
+
+    def add_words(self, words, sequences, last):
+        for index, (count, value) in enumerate(words):
+            self.lines.append("L %02x %d %032x" % (count, int(index == len(words) - 1), value))
+        for sequence in sequences:
+            self.lines.append("S %016x" % sequence_word(sequence))
+        self.lines.append("D %016x" % int(last))
+
+    def cut(self, literals, sequences, accepted):
+        """Adds a block that a core reset cuts once this many literal words are accepted"""
+        words = literal_words(literals)
+        assert accepted < len(words)
+        self.lines.append("C %d" % accepted)
+        self.lines.append("B %d 0 0 %d %d 0 0000" % (self.count, len(words), len(sequences)))
+        self.add_words(words, sequences, False)
+        self.lines.append("E")
+        self.count += 1
+
+    def parsed(self, rng, data, last=False, **checks):
+        """Adds the next bytes of the frame as the match finder parses them, resent if declined"""
+        source = bytes(self.history) + data
+        literals, sequences = parse(source, len(self.history), len(source), rng)
+        if self.block(literals, sequences, last, **checks):
+            self.block(data, [], last, expect_decline=False)
+        return self.plans[-1]
+
+    def reset(self, kind, wait=0, hold=16, trigger=0):
+        """Marks a reset of one domain; a core reset starts fresh encoders and a new frame"""
+        if kind == "core":
+            self.lines.append("X core %d %d %d" % (wait, hold, trigger))
+            self.tracks = [Track(track.encoder.config) for track in self.tracks]
+            self.history = bytearray()
+            self.emitted = 0
+            self.declined = 0
+            self.flushed = True
+        else:
+            self.lines.append("X apb %d %d %03x %08x %08x" % (wait, hold, REG_CTRL, RW_MASK[REG_CTRL],
+                                                                RESET_BANK[REG_CTRL]))
+            before = bank_config(self.bank)
+            self.bank = dict(RESET_BANK)
+            after = bank_config(self.bank)
+            if output_fields(before) != output_fields(after):
+                assert any(output_fields(track.encoder.config) == output_fields(after)
+                           for track in self.tracks), (self.name, "reset values not among the tracks")
+            self.allow(after)
+
+    def allow(self, config):
+        """Lets the core take another configuration at any block from here to the next sync"""
+        for track in self.tracks:
+            if track.encoder.config == config:
+                return
+        base = self.tracks[0]
+        for track in self.tracks:
+            if output_fields(track.encoder.config) == output_fields(config):
+                base = track
+        self.tracks.append(base.fork(config))
+
+    def contrast(self, config):
+        """Runs another configuration beside the case; end_contrast requires it to differ somewhere"""
+        self.contrasts.append([self.tracks[0].fork(config), False])
+
+    def end_contrast(self):
+        for track, differed in self.contrasts:
+            assert differed, (self.name, "no block tells the configurations apart", track.encoder.config)
+        self.contrasts = []
+
+    def apb_write(self, address, value, error=0):
+        self.lines.append("W %03x %08x %d" % (address, value, error))
+        if error or address not in self.bank:
+            return
+        before = bank_config(self.bank)
+        self.bank[address] = value & RW_MASK[address]
+        after = bank_config(self.bank)
+        if output_fields(before) != output_fields(after):
+            assert self.flushed, (self.name, "an output-changing write needs the pipeline empty")
+            self.pending = True
+        elif before != after:
+            self.allow(after)
+
+    def apb_read(self, address, expect, mask=0xFFFFFFFF, error=0):
+        self.lines.append("Q %03x %08x %08x %d" % (address, mask, expect & mask, error))
+
+    def apb_poll(self, address, mask, expect):
+        self.lines.append("U %03x %08x %08x" % (address, mask, expect & mask))
+
+    def read_bank(self):
+        for address, value in sorted(self.bank.items()):
+            self.apb_read(address, value, RW_MASK[address])
+
+    def flush(self):
+        self.lines.append("F")
+        self.flushed = True
+
+    def sync(self, rewrite=True):
+        """Empties the pipeline and waits until the bank has reached the core"""
+        self.flush()
+        if rewrite:
+            self.lines.append("W %03x %08x 0" % (REG_CTRL, self.bank[REG_CTRL]))
+        self.apb_poll(REG_STATUS, STATUS_PENDING, 0)
+        config = bank_config(self.bank)
+        chosen = self.tracks[0]
+        for track in self.tracks:
+            if output_fields(track.encoder.config) == output_fields(config):
+                chosen = track
+        chosen.encoder.config = dict(config)
+        self.tracks = [chosen]
+        self.pending = False
+
+    def check_status(self):
+        """Polls the last ratio and the block counts once the pipeline is empty"""
+        ratios = set(track.ratios[-1] for track in self.tracks if track.ratios)
+        if len(ratios) == 1:
+            self.apb_poll(REG_STATUS, 0xFF00, ratios.pop() << 8)
+        self.apb_poll(REG_BLOCKS, 0xFFFFFFFF, (self.declined << 16) | self.emitted)
+
+    def check_error(self):
+        """Polls the sticky error bit, clears it and reads it back"""
+        self.apb_poll(REG_STATUS, STATUS_ERROR, STATUS_ERROR)
+        self.apb_write(REG_STATUS, STATUS_ERROR)
+        self.apb_read(REG_STATUS, 0, STATUS_ERROR)
+
+    def command(self, text):
+        self.lines.append(text)
+
+    def save(self, folder):
+        path = os.path.join(folder, self.name + ".vec")
+        with open(path, "w") as handle:
+            handle.write("\n".join(self.lines) + "\n")
+        return path
+
+
+def send_source(writer, rng, source, allow_matches=True, last=True):
+    blocks = blocks_from_source(rng, source, allow_matches=allow_matches, last_at_end=last)
+    for literals, sequences, final, original in blocks:
+        if writer.block(literals, sequences, final):
+            writer.block(original, [], final)
+    return blocks
+
+
+# Cases
+
+
+def text_frame(writer, rng, source, block_size, last=True):
+    """Sends a source as blocks of one frame, parsed against the frame so far"""
+    plans = []
+    for start in range(0, len(source), block_size):
+        final = last and start + block_size >= len(source)
+        plans.append(writer.parsed(rng, source[start:start + block_size], final))
+    return plans
+
+
+def literal_modes(plan):
+    return plan["emitted_block_type"], plan["emitted_literal_mode"]
+
+
+def case_modes(rng):
+    writer = CaseWriter("modes", "single blocks of each literal and sequence mode, empty and RLE blocks")
+    seen_literal = set()
+    seen_table = set()
+    seen_type = set()
+
+    def note(plan):
+        seen_type.add(plan["emitted_block_type"])
+        if plan["emitted_block_type"] == zm.BLOCK_COMPRESSED:
+            seen_literal.add(plan["emitted_literal_mode"])
+        for mode, _, _ in plan["tables"].values():
+            seen_table.add(mode)
+
+    # new and repeat Huffman, FSE and repeat tables
+    text = text_source(rng, 8192)
+    for plan in text_frame(writer, rng, text, 4096, last=False):
+        note(plan)
+
+    # RLE tables
+    literals = bytes(rng.choice(b"etaoinsh") for _ in range(4 * 40))
+    writer.block(literals, [(4, 8, 19)] * 40, False, expect_decline=False)
+    note(writer.plans[-1])
+    assert all(value[0] == zm.MODE_RLE for value in writer.plans[-1]["tables"].values())
+
+    # predefined tables
+    writer.block(b"predefined tables here", [(3, 60, 40), (4, 70, 100), (4, 80, 7)], False,
+                 expect_decline=False)
+    note(writer.plans[-1])
+    assert all(value[0] == zm.MODE_PREDEFINED for value in writer.plans[-1]["tables"].values())
+
+    # raw and RLE literals in compressed blocks
+    writer.block(binary_source(rng, 600), [(100, 300, 500), (200, 400, 1000), (3, 100, 700)], False,
+                 expect_decline=False)
+    note(writer.plans[-1])
+    writer.block(b"q" * 300, [(100, 300, 500), (100, 400, 1000), (3, 100, 700)], False,
+                 expect_decline=False)
+    note(writer.plans[-1])
+
+    # empty, RLE, raw and Huffman literal-only blocks
+    writer.block(b"", [], False)
+    assert literal_modes(writer.plans[-1]) == (zm.BLOCK_RAW, zm.LIT_RAW)
+    writer.block(b"z" * 1000, [], False)
+    note(writer.plans[-1])
+    assert literal_modes(writer.plans[-1]) == (zm.BLOCK_RLE, zm.LIT_RLE)
+    writer.block(binary_source(rng, 2000), [], False)
+    note(writer.plans[-1])
+    assert literal_modes(writer.plans[-1]) == (zm.BLOCK_RAW, zm.LIT_RAW)
+    writer.block(text_source(rng, 2000), [], True)
+    note(writer.plans[-1])
+    assert literal_modes(writer.plans[-1]) == (zm.BLOCK_COMPRESSED, zm.LIT_HUF_NEW)
+
+    # tables are new again after the last block of a frame
+    plan = writer.parsed(rng, text_source(rng, 3000), True)
+    assert all(value[0] != zm.MODE_REPEAT for value in plan["tables"].values())
+    assert plan["emitted_literal_mode"] == zm.LIT_HUF_NEW
+
+    assert seen_literal == {0, 1, 2, 3}, seen_literal
+    assert seen_table == {0, 1, 2, 3}, seen_table
+    assert seen_type == {0, 1, 2}, seen_type
+    return writer
+
+
+def case_decline(rng):
+    writer = CaseWriter("decline", "a declined block and its resend, and malformed blocks of each kind")
+
+    # declined for its bound, resent as literals
+    text = text_source(rng, 2048)
+    writer.parsed(rng, text)
+    literals = text_source(rng, 200)
+    sequences = [(20, 3, 50 + 7 * index) for index in range(10)]
+    original = expand(writer.history, literals, sequences)
+    writer.block(literals, sequences, False, expect_decline=True, expect_reason="bound")
+    writer.block(original, [], True, expect_decline=False)
+    writer.flush()
+    writer.command("P 400")
+    writer.apb_read(REG_STATUS, 0, STATUS_ERROR)
+
+    # malformed blocks between frames, each setting the error bit
+    malformed = [
+        ("literal lengths", text_source(rng, 100), [(60, 10, 50), (60, 10, 50)], None),
+        ("match length", text_source(rng, 100), [(10, 2, 50), (10, 20, 60)], None),
+        ("offset", text_source(rng, 100), [(10, 20, 0), (10, 20, 60)], None),
+        ("sequences", text_source(rng, 600), [(1, 3, 10)] * 513, None),
+        ("literal words", text_source(rng, 257 * 16), [(5, 20, 30)], None),
+        ("source size", text_source(rng, 2000), [(10, 550, 100)] * 4, None),
+    ]
+    for reason, literals, sequences, words in malformed:
+        writer.block(literals, sequences, False, words=words, expect_decline=True, expect_reason=reason)
+        writer.check_error()
+
+    # a frame after them
+    text_frame(writer, rng, text_source(rng, 6000), 3000)
+    writer.flush()
+    writer.check_status()
+    writer.apb_read(REG_STATUS, 0, STATUS_ERROR)
+    return writer
+
+
+def near_raw(base, low, high, chosen):
+    """A 4 KiB literal block whose new Huffman estimate lies low..high bytes below raw"""
+    for attempt in range(400):
+        skew = 0.5 + attempt * 0.001
+        local = random.Random(attempt)
+        weights = [1.0 / (index + 1) ** skew for index in range(256)]
+        literals = bytes(local.choices(range(256), weights, k=4096))
+        encoder = copy.deepcopy(base)
+        plan = encoder.build(literals, [], False)
+        encoder.encode(plan, 1)
+        counts = [0] * 256
+        for byte in literals:
+            counts[byte] += 1
+        lengths = zm.huf_lengths(counts)
+        bits = sum(counts[symbol] * lengths[symbol] for symbol in range(256))
+        estimate = 10 + len(zm.huf_describe(lengths)) + (bits >> 3) + 4
+        huffman = plan["literal_mode"] in (zm.LIT_HUF_NEW, zm.LIT_HUF_REPEAT)
+        if low <= 3 + len(literals) - estimate <= high and huffman == chosen:
+            return literals
+    raise AssertionError("no block %d..%d bytes below raw" % (low, high))
+
+
+def case_overflow(rng):
+    writer = CaseWriter("overflow", "Huffman streams that outgrow their regions, and blocks near raw size")
+
+    # literal-only block whose fourth stream overflows
+    tail = binary_source(rng, 1024)
+    literals = skewed_source(rng, 3072, list(b"ab")) + tail
+    writer.block(literals, [], False)
+    plan = writer.plans[-1]
+    assert plan["literal_mode"] == zm.LIT_HUF_NEW and literal_modes(plan) == (zm.BLOCK_RAW, zm.LIT_RAW)
+
+    # the next block asks for the table that never reached the decoder
+    literals = skewed_source(rng, 900, list(b"ab")) + bytes(rng.choice(tail) for _ in range(300))
+    writer.block(literals, [], False)
+    plan = writer.plans[-1]
+    assert plan["literal_mode"] == zm.LIT_HUF_REPEAT and plan["emitted_literal_mode"] == zm.LIT_HUF_NEW
+
+    # compressed block whose literals fall back to raw
+    sequences = [(0, 5, 3 + 2048 + (index * 37) % 2000) for index in range(400)]
+    for random_bytes in range(500, 1500, 100):
+        literals = skewed_source(rng, 2096 - random_bytes, list(b"xy")) + binary_source(rng, random_bytes)
+        trial = copy.deepcopy(writer.encoder)
+        trial_plan = trial.build(literals, sequences, False)
+        trial.encode(trial_plan, zm.sequence_bound(sequences)[1])
+        if literal_modes(trial_plan) == (zm.BLOCK_COMPRESSED, zm.LIT_RAW) and trial_plan["literal_mode"] != 0:
+            break
+    writer.block(literals, sequences, False, expect_decline=False)
+    plan = writer.plans[-1]
+    assert plan["literal_mode"] in (zm.LIT_HUF_NEW, zm.LIT_HUF_REPEAT), plan["literal_mode"]
+    assert literal_modes(plan) == (zm.BLOCK_COMPRESSED, zm.LIT_RAW)
+
+    # within 16 bytes of raw, inside the pricing margin, and just fitting
+    writer.block(near_raw(writer.encoder, 1, 16, False), [], False)
+    assert literal_modes(writer.plans[-1]) == (zm.BLOCK_RAW, zm.LIT_RAW)
+    writer.block(near_raw(writer.encoder, 65, 90, True), [], False)
+    assert literal_modes(writer.plans[-1]) == (zm.BLOCK_RAW, zm.LIT_RAW)
+    writer.block(near_raw(writer.encoder, 250, 400, True), [], True)
+    assert writer.plans[-1]["emitted_literal_mode"] in (zm.LIT_HUF_NEW, zm.LIT_HUF_REPEAT)
+    writer.flush()
+    writer.check_status()
+    return writer
+
+
+def case_backpressure(rng):
+    writer = CaseWriter("backpressure", "random out_ready and source gaps over blocks of every type")
+    writer.command("Y 35 11")
+    text_frame(writer, rng, text_source(rng, 4096), 4096, last=False)
+    writer.block(binary_source(rng, 1000), [], False)
+    writer.block(b"r" * 500, [], False)
+    writer.command("V 60 5")
+    writer.block(text_source(rng, 1500), [], False)
+    text_frame(writer, rng, text_source(rng, 3000), 3000, last=False)
+    writer.command("Y 6 12")
+    writer.block(text_source(rng, 800), [], False)
+    writer.command("V 100 0")
+    writer.command("Y 70 13")
+    text_frame(writer, rng, text_source(rng, 4096), 2048)
+    writer.flush()
+    writer.command("Y 100 0")
+    writer.block(b"", [], True)
+    writer.flush()
+    return writer
+
+
+def case_reset_core(rng):
+    writer = CaseWriter("reset_core", "core reset alone in mid-traffic, and a transfer offered as it falls")
+    writer.apb_write(REG_HUF_MIN, 0x100)
+    writer.apb_write(REG_CTRL, 0xD)
+    writer.sync(rewrite=False)
+    writer.read_bank()
+    writer.contrast(zm.DEFAULT_CONFIG)
+
+    # reset during the drain of a block
+    text_frame(writer, rng, text_source(rng, 3 * 4096), 4096, last=False)
+    writer.reset("core", wait=3, hold=20, trigger=1)
+    text_frame(writer, rng, text_source(rng, 2048), 2048, last=False)
+    writer.block(text_source(rng, 150), [], False)
+    text_frame(writer, rng, text_source(rng, 2048), 2048)
+    writer.flush()
+    writer.read_bank()
+    writer.check_status()
+    writer.end_contrast()
+
+    # reset in mid-intake while a literal word is offered
+    writer.parsed(rng, text_source(rng, 2048))
+    source = text_source(rng, 3000)
+    literals, sequences = parse(source, 0, len(source), rng)
+    writer.cut(literals, sequences[:len(sequences) // 2], 5)
+    writer.reset("core", wait=0, hold=12)
+    text_frame(writer, rng, text_source(rng, 4096), 2048)
+    writer.flush()
+    writer.check_status()
+    return writer
+
+
+def case_reset_apb(rng):
+    writer = CaseWriter("reset_apb", "APB reset alone in mid-traffic; the core keeps its copy")
+    writer.apb_write(REG_CTRL, 0xD)
+    writer.apb_write(REG_HUF_MIN, 0x30)
+    writer.apb_write(REG_DEPTH_THRESH, 0x20100804)
+    writer.apb_write(REG_DEPTH_LEVEL, 0x0005678A)
+    writer.sync(rewrite=False)
+    writer.read_bank()
+    writer.allow(bank_config(RESET_BANK))
+
+    # traffic that either bank encodes alike
+    text_frame(writer, rng, text_source(rng, 4096), 2048, last=False)
+    writer.block(skewed_source(rng, 1500, list(range(64, 96))), [], False)
+    writer.reset("apb", wait=150, hold=40)
+    writer.block(binary_source(rng, 700), [], False)
+    text_frame(writer, rng, text_source(rng, 4096), 2048)
+    writer.apb_read(REG_ID, ID_VALUE)
+    writer.read_bank()
+    writer.block(skewed_source(rng, 1200, list(range(32, 40))), [], False)
+    text_frame(writer, rng, text_source(rng, 2048), 2048)
+    writer.flush()
+    writer.check_status()
+
+    # the reset values reach the core with a copy
+    writer.sync()
+    text_frame(writer, rng, text_source(rng, 2048), 2048)
+    writer.flush()
+    writer.check_status()
+    return writer
+
+
+def case_reset_hist(rng):
+    writer = CaseWriter("reset_hist", "core reset in mid-intake, then blocks that need clean histograms")
+    text_frame(writer, rng, text_source(rng, 2048), 2048, last=False)
+
+    # cut a block of capitals after 40 words, then literals without them
+    capitals = skewed_source(rng, 2048, list(b"ABCDEFGHIJKLMNOP"))
+    writer.cut(capitals, [], 40)
+    writer.reset("core", wait=0, hold=10)
+    writer.block(text_source(rng, 1800), [], False)
+    assert writer.plans[-1]["emitted_literal_mode"] == zm.LIT_HUF_NEW
+    writer.flush()
+
+    # reset again during the sweep that follows a release
+    writer.cut(capitals, [], 1)
+    writer.reset("core", wait=0, hold=6)
+    writer.reset("core", wait=20, hold=4)
+    writer.block(text_source(rng, 1800), [], True)
+    assert writer.plans[-1]["emitted_literal_mode"] == zm.LIT_HUF_NEW
+    text_frame(writer, rng, text_source(rng, 4096), 4096)
+    writer.flush()
+    writer.check_status()
+    return writer
+
+
+def case_apb(rng):
+    writer = CaseWriter("apb", "APB registers, writes during traffic and during a pending copy")
+
+    # reset values, unmapped addresses, read-back
+    writer.apb_read(REG_ID, ID_VALUE)
+    writer.read_bank()
+    writer.apb_poll(REG_STATUS, STATUS_PENDING, 0)
+    writer.apb_read(REG_STATUS, 0, STATUS_ERROR | STATUS_PENDING)
+    writer.apb_read(REG_BLOCKS, 0)
+    writer.apb_read(0x01C, 0, error=1)
+    writer.apb_read(0xFFC, 0, error=1)
+    writer.apb_write(0x020, 0xFFFFFFFF, error=1)
+    for address in sorted(RESET_BANK):
+        writer.apb_write(address, 0xFFFFFFFF)
+    writer.read_bank()
+    for address in sorted(RESET_BANK):
+        writer.apb_write(address, RESET_BANK[address])
+    writer.sync(rewrite=False)
+    writer.read_bank()
+
+    # depth settings written while blocks flow
+    text = text_source(rng, 3 * 2048)
+    writer.parsed(rng, text[:2048])
+    writer.apb_write(REG_DEPTH_THRESH, 0x08040201)
+    writer.apb_read(REG_DEPTH_THRESH, 0x08040201)
+    writer.parsed(rng, text[2048:4096])
+    writer.apb_write(REG_DEPTH_LEVEL, 0x0009ABCD)
+    writer.apb_read(REG_STATUS, 0, STATUS_ERROR)
+    writer.parsed(rng, text[4096:], True)
+    writer.sync()
+    writer.check_status()
+
+    # Huffman off
+    writer.apb_write(REG_CTRL, 0xE)
+    writer.contrast(bank_config({**writer.bank, REG_CTRL: 0xF}))
+    writer.sync(rewrite=False)
+    text_frame(writer, rng, text_source(rng, 4096), 2048)
+    assert all(plan["emitted_literal_mode"] in (zm.LIT_RAW, zm.LIT_RLE) for plan in writer.plans[-2:])
+    writer.end_contrast()
+
+    # a second write while the first copy is pending
+    writer.flush()
+    first = {**writer.bank, REG_CTRL: 0xB}
+    second = {**first, REG_HUF_MIN: 0x200}
+    writer.contrast(bank_config(first))
+    writer.contrast(bank_config({**writer.bank, REG_HUF_MIN: 0x200}))
+    writer.apb_write(REG_CTRL, 0xB)
+    writer.apb_write(REG_HUF_MIN, 0x200)
+    assert writer.bank == second
+    writer.sync(rewrite=False)
+    text = text_source(rng, 1200)
+    text_frame(writer, rng, text, 1200, last=False)
+    writer.block(text_source(rng, 300), [], False)
+    text_frame(writer, rng, text_source(rng, 4096), 4096)
+    writer.end_contrast()
+    writer.flush()
+    writer.read_bank()
+    writer.check_status()
+    return writer
+
+
+def piece_runs(rng, size):
+    """Long repeats of earlier stretches: long matches at large offsets"""
+    base = text_source(rng, 512)
+    out = bytearray(base)
+    while len(out) < size:
+        start = rng.randrange(0, len(out) - 64)
+        out += out[start:start + rng.randint(40, 200)]
+        out += binary_source(rng, rng.randint(1, 6))
+    return bytes(out[:size])
+
+
+def piece_sparse(rng, size):
+    """Random bytes with a few short repeats: long literal lengths"""
+    out = bytearray(binary_source(rng, 300))
+    while len(out) < size:
+        out += binary_source(rng, rng.randint(60, 300))
+        start = rng.randrange(0, len(out) - 8)
+        out += out[start:start + rng.randint(4, 8)]
+    return bytes(out[:size])
+
+
+def piece_periodic(rng, size):
+    """Short periods: tiny offsets and many short matches"""
+    out = bytearray()
+    while len(out) < size:
+        period = bytes(rng.choice(b"abcdefgh") for _ in range(rng.randint(2, 5)))
+        out += period * rng.randint(2, 6)
+        out += bytes([rng.randrange(256)])
+    return bytes(out[:size])
+
+
+def case_backtoback(rng):
+    writer = CaseWriter("backtoback", "back-to-back blocks with different code distributions")
+    makers = [text_source, piece_runs, piece_sparse, piece_periodic]
+    sizes = [1500, 2500, 1800, 1200, 3000, 1000, 2200, 1600]
+    for index, size in enumerate(sizes):
+        data = makers[index % len(makers)](rng, size)
+        writer.parsed(rng, data, index == len(sizes) - 1)
+    writer.flush()
+    writer.check_status()
+    return writer
+
+
+def workload_source():
+    return text_source(random.Random(2024), 18 * 4096)
+
+
+def case_workload(rng):
+    writer = CaseWriter("workload", "eighteen 4 KiB blocks of text from a full-rate source")
+    send_source(writer, rng, workload_source())
+    writer.flush()
+    writer.command("Z block_interval 2")
+    writer.check_status()
+    return writer
+
+
+def case_paced(rng):
+    writer = CaseWriter("paced", "the workload's blocks, each delivered over 1,816 cycles")
+    writer.command("T 1816")
+    send_source(writer, rng, workload_source())
+    writer.flush()
+    writer.command("Z paced_block_interval 2")
+    writer.check_status()
+    return writer
+
+
+CASES = [case_modes, case_decline, case_overflow, case_backpressure, case_reset_core, case_reset_apb,
+         case_reset_hist, case_apb, case_backtoback, case_workload, case_paced]
+BAD_CASE = "roundtrip_bad"
+
+
+# Round trip of the written files
+
+
+def decompress(data):
+    with tempfile.TemporaryDirectory() as folder:
+        path = os.path.join(folder, "frame.zst")
+        with open(path, "wb") as handle:
+            handle.write(data)
+        result = subprocess.run(["zstd", "-d", "-c", "-q", path], capture_output=True)
+        if result.returncode != 0:
+            raise AssertionError("zstd: " + result.stderr.decode().strip())
+        return result.stdout
+
+
+def read_frames(path):
+    """Frames of a case file: (output bytes, blocks sent, closed by a last block)"""
+    frames = []
+    output = bytearray()
+    blocks = []
+    block = None
+    cut = False
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            fields = line.split()
+            if not fields or fields[0] == "#":
+                continue
+            kind = fields[0]
+            where = "%s:%d" % (path, number)
+            if kind == "B":
+                assert block is None, where
+                block = {"last": int(fields[2]), "declined": int(fields[3]), "words": int(fields[4]),
+                         "count": int(fields[5]), "literals": bytearray(), "sequences": [], "out": bytearray(),
+                         "seen_words": 0, "cut": cut}
+                cut = False
+            elif kind == "L":
+                count, value = int(fields[1], 16), int(fields[3], 16)
+                assert count <= 16 and (count == 16 or fields[2] == "1"), where
+                block["literals"] += value.to_bytes(16, "little")[:count]
+                block["seen_words"] += 1
+            elif kind == "S":
+                value = int(fields[1], 16)
+                block["sequences"].append((value & 0xFFFF, (value >> 16) & 0xFFFF, value >> 32))
+            elif kind == "O":
+                count, value = int(fields[1], 16), int(fields[3], 16)
+                assert 1 <= count <= 16, where
+                block["out"] += value.to_bytes(16, "little")[:count]
+            elif kind == "E":
+                assert block["seen_words"] == block["words"], where
+                assert len(block["sequences"]) == block["count"], where
+                if not block["declined"] and not block["cut"]:
+                    assert block["out"], where
+                    output += block["out"]
+                    blocks.append((bytes(block["literals"]), block["sequences"]))
+                    if block["last"]:
+                        frames.append((bytes(output), blocks, True))
+                        output, blocks = bytearray(), []
+                else:
+                    assert not block["out"], where
+                block = None
+            elif kind == "C":
+                cut = True
+            elif kind == "X" and fields[1] == "core":
+                if blocks:
+                    frames.append((bytes(output), blocks, False))
+                output, blocks = bytearray(), []
+            elif kind in ("D", "R", "X", "W", "Q", "U", "P", "F", "T", "Y", "V", "Z"):
+                pass
+            else:
+                raise AssertionError("%s: unknown line" % where)
+    if blocks:
+        frames.append((bytes(output), blocks, False))
+    return frames
+
+
+def check_file(path):
+    """Every frame of the expected output decompresses to the source that the blocks describe"""
+    frames = read_frames(path)
+    for index, (data, blocks, closed) in enumerate(frames):
+        if not closed:
+            data += b"\x01\x00\x00"
+        source = rebuild(blocks)
+        if decompress(zm.frame(data)) != source:
+            raise AssertionError("%s: frame %d decompresses to other bytes" % (path, index))
+    return len(frames)
+
+
+def write_bad_case(folder):
+    """A copy of the modes case with one output byte altered, which the round trip must reject"""
+    with open(os.path.join(folder, "modes.vec")) as handle:
+        lines = handle.read().split("\n")
+    lines[0] = "# one output byte altered from the modes case; the round-trip check must reject it"
+    for index, line in enumerate(lines):
+        if line.startswith("O "):
+            fields = line.split()
+            value = int(fields[3], 16) ^ (0x5A << 40)
+            lines[index] = "O %s %s %032x" % (fields[1], fields[2], value)
+            break
+    with open(os.path.join(folder, BAD_CASE + ".vec"), "w") as handle:
+        handle.write("\n".join(lines))
+
+
+def main(argv):
+    folder = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))), "tests", "cases")
+    if "--check" not in argv:
+        for make in CASES:
+            writer = make(random.Random(make.__name__))
+            path = writer.save(folder)
+            print("wrote %-28s %4d blocks %7d lines" % (os.path.relpath(path), writer.count, len(writer.lines)))
+        write_bad_case(folder)
+    failed = 0
+    names = sorted(name for name in os.listdir(folder) if name.endswith(".vec"))
+    for name in names:
+        path = os.path.join(folder, name)
+        try:
+            frames = check_file(path)
+            outcome = None
+        except AssertionError as error:
+            outcome = str(error)
+        if name == BAD_CASE + ".vec":
+            if outcome is None:
+                print("FAIL %s: the round trip accepted an altered output" % name)
+                failed += 1
+            else:
+                print("PASS %s rejected (%s)" % (name, outcome))
+        elif outcome is None:
+            print("PASS %s %d frames decompress to their sources" % (name, frames))
+        else:
+            print("FAIL %s" % outcome)
+            failed += 1
+    if BAD_CASE + ".vec" not in names:
+        print("FAIL %s.vec is missing" % BAD_CASE)
+        failed += 1
+    print("%d case files, %d failed" % (len(names), failed))
+    return 1 if failed else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main(sys.argv[1:]))

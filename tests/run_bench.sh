@@ -1,0 +1,62 @@
+#!/usr/bin/env bash
+# Top-level bench runs
+#
+# Usage: tests/run_bench.sh [TEST...]   (no argument runs every test)
+
+set -u
+cd "$(dirname "$0")/.."
+
+TESTS_ALL="modes decline overflow backpressure reset_core reset_apb reset_hist apb backtoback workload paced"
+TESTS="${*:-$TESTS_ALL}"
+BUILD=build/tb
+PERIOD_NS=1.25
+JOBS=${JOBS:-4}
+
+# Collect sources: packages first, the top last
+RTL="rtl/zenc_pkg.sv rtl/zenc_tables_pkg.sv"
+for file in rtl/*.sv; do
+  case "$file" in
+    rtl/zenc_pkg.sv|rtl/zenc_tables_pkg.sv|rtl/kilkee_zenc.sv) ;;
+    *) RTL="$RTL $file" ;;
+  esac
+done
+RTL="$RTL rtl/kilkee_zenc.sv"
+
+# Add kit cells only when the RTL names one
+CELLS=""
+if grep -q "_ASAP7_75t_" rtl/*.sv; then
+  CELLS="$(ls "$FLOW_HOME"/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v | tr '\n' ' ')"
+fi
+
+# Build
+mkdir -p "$BUILD"
+echo "run_bench: building zenc_tb in $BUILD/obj"
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+  -j "$JOBS" --top-module zenc_tb -Mdir "$BUILD/obj" \
+  $RTL tb/macros/*.sv $CELLS tb/zenc_tb.sv > "$BUILD/build.log" 2>&1
+if [ $? -ne 0 ] || [ ! -x "$BUILD/obj/Vzenc_tb" ]; then
+  tail -30 "$BUILD/build.log"
+  echo "run_bench: BUILD FAIL (see $BUILD/build.log)"
+  exit 1
+fi
+
+# Run each test and print its verdict
+failed=0
+for test in $TESTS; do
+  log="$BUILD/$test.log"
+  start=$(date +%s.%N)
+  timeout 120 "$BUILD/obj/Vzenc_tb" "+test=$test" "+period_ns=$PERIOD_NS" > "$log" 2>&1
+  status=$?
+  seconds=$(echo "$(date +%s.%N) - $start" | bc)
+  verdict=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1)
+  last=$(grep -v "^- " "$log" | tail -1)
+  figures=$(grep "^FIGURE" "$log" | tr '\n' ' ')
+  if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
+    printf "%-14s PASS  %6.1f s  %s\n" "$test" "$seconds" "$figures"
+  else
+    printf "%-14s FAIL  %6.1f s  %s\n" "$test" "$seconds" "${verdict:-exit $status, no verdict}"
+    failed=$((failed + 1))
+  fi
+done
+echo "run_bench: $(echo $TESTS | wc -w) runs, $failed failed"
+[ $failed -eq 0 ]
