@@ -33,8 +33,8 @@ module zenc_apb
   // Config transfer word: restart, clear toggle, level, thresholds, minimum, control
   localparam int CONFIG_BITS = 71;
 
-  // Status transfer word: copy request, error, ratio, declined, emitted
-  localparam int STATUS_BITS = 42;
+  // Status transfer word: copy request, clear toggle seen, error, ratio, declined, emitted
+  localparam int STATUS_BITS = 43;
 
   // APB domain
   logic                   ready_q;
@@ -52,6 +52,8 @@ module zenc_apb
   logic [2:0]             apb_guard_q;
   logic                   status_ack_q;
   logic                   status_error_q;
+  logic                   status_toggle_q;
+  logic                   error_visible;
   logic [7:0]             status_ratio_q;
   logic [15:0]            status_emitted_q;
   logic [15:0]            status_declined_q;
@@ -96,7 +98,7 @@ module zenc_apb
   logic                   transfer_toggle;
   logic                   toggle_expected;
   logic                   error_clear;
-  logic [40:0]            status_now;
+  logic [41:0]            status_now;
   logic                   status_changed;
   logic                   status_start;
 
@@ -183,7 +185,7 @@ module zenc_apb
   always_ff @(posedge apb_pclk) begin
     if (!apb_reset_n) begin
       copy_wanted_q <= 1'b1;
-    end else if (bank_write || (status_capture && status_transfer_q[41])) begin
+    end else if (bank_write || (status_capture && status_transfer_q[42])) begin
       copy_wanted_q <= 1'b1;
     end else if (copy_start) begin
       copy_wanted_q <= 1'b0;
@@ -235,10 +237,12 @@ module zenc_apb
   always_ff @(posedge apb_pclk) begin
     if (!apb_reset_n) begin
       status_error_q <= 1'b0;
+      status_toggle_q <= 1'b0;
       status_ratio_q <= '0;
       status_declined_q <= '0;
       status_emitted_q <= '0;
     end else if (status_capture) begin
+      status_toggle_q <= status_transfer_q[41];
       status_error_q <= status_transfer_q[40];
       status_ratio_q <= status_transfer_q[39:32];
       status_declined_q <= status_transfer_q[31:16];
@@ -247,7 +251,10 @@ module zenc_apb
   end
 
   // Select the read value
+  // A cleared error reads 0 at once: an error copy that the core sent before
+  // it saw the latest clear toggle is not shown.
   assign copy_pending = copy_wanted_q || config_request_q;
+  assign error_visible = status_error_q && status_toggle_q == clear_toggle_q;
 
   always_comb begin
     address_mapped = 1'b1;
@@ -258,7 +265,7 @@ module zenc_apb
       APB_HUF_MIN_OFFSET: read_value[12:0] = huf_min_q;
       APB_DEPTH_THRESH_OFFSET: read_value = depth_thresh_q;
       APB_DEPTH_LEVEL_OFFSET: read_value[19:0] = depth_level_q;
-      APB_STATUS_OFFSET: read_value = {16'h0000, status_ratio_q, 6'b000000, copy_pending, status_error_q};
+      APB_STATUS_OFFSET: read_value = {16'h0000, status_ratio_q, 6'b000000, copy_pending, error_visible};
       APB_BLOCKS_OFFSET: read_value = {status_declined_q, status_emitted_q};
       default: address_mapped = 1'b0;
     endcase
@@ -373,8 +380,8 @@ module zenc_apb
   end
 
   // Send the status when it changes
-  assign status_now = {error_q, last_ratio, declined_q, emitted_q};
-  assign status_changed = status_now != status_transfer_q[40:0];
+  assign status_now = {clear_base_q, error_q, last_ratio, declined_q, emitted_q};
+  assign status_changed = status_now != status_transfer_q[41:0];
   assign status_start = !status_request_q && !status_ack_sync && core_guard_done && (copy_request_q || status_resend_q || status_changed);
 
   // Ask for a fresh copy after a core reset

@@ -8,7 +8,7 @@ cd "$(dirname "$0")/.."
 
 TESTS_ALL="modes decline overflow backpressure reset_core reset_apb reset_hist apb backtoback workload paced"
 TESTS="${*:-$TESTS_ALL}"
-BUILD=build/tb
+BUILD=${BENCH_BUILD:-build/tb}
 PERIOD_NS=1.25
 JOBS=${JOBS:-4}
 
