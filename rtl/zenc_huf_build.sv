@@ -302,6 +302,7 @@ module zenc_huf_build (
   assign share_found = 3'(share_present[0]) + 3'(share_present[1]) + 3'(share_present[2]) + 3'(share_present[3]);
   assign share_top = share_present[3] ? 2'd3 : share_present[2] ? 2'd2 : share_present[1] ? 2'd1 : 2'd0;
 
+  // Add the group's shares into the Kraft sum a cycle later
   logic        kraft_valid;
   logic [11:0] kraft_part;
 
@@ -702,7 +703,7 @@ module zenc_huf_build (
     logic [3:0] weight;
     logic [6:0] norm;
     logic [5:0] cumul;
-    logic [6:0] below;
+    logic [6:0] norm_less;
     logic [2:0] bits;
     logic [6:0] least;
     logic [1:0] op_q;
@@ -733,10 +734,10 @@ module zenc_huf_build (
           cumul = table_cumul[7 * symbol +: 6];
         end
       end
-      below = norm - 7'd1;
+      norm_less = norm - 7'd1;
       bits = table_log;
       for (int bit_index = 0; bit_index < 6; bit_index++) begin
-        if (below[bit_index]) begin
+        if (norm_less[bit_index]) begin
           bits = table_log - 3'(bit_index);
         end
       end
@@ -756,10 +757,8 @@ module zenc_huf_build (
       delta_q <= (w1_op[lane] == OP_INIT) ? cumul : cumul - norm[5:0];
     end
 
-    // Close the state loop: both candidate next states in parallel, the compare picks one.
+    // Select the shifted state; a start uses no state, so its index is the first state index alone.
     // States are 64 + position, so only the position is kept and read.
-    assign state_below = {1'b0, state_q} < least_q;
-    // Select the shifted state; a start uses no state, so its index is the first state index alone
     always_comb begin
       shifted_full = '0;
       shifted_less = '0;
@@ -769,9 +768,10 @@ module zenc_huf_build (
       end
     end
 
+    // Close the state loop: both candidate next states in parallel, the compare picks one
     assign next_full = table_next(shifted_full, delta_q, table_state);
     assign next_less = table_next(shifted_less, delta_q, table_state);
-
+    assign state_below = {1'b0, state_q} < least_q;
     assign state_next = (state_below && !init_q) ? next_less : next_full;
     assign emit_bits[lane] = (op_q != OP_ENCODE) ? 3'd0 : state_below ? bits_less_q : bits_q;
     assign emit_value[lane] = state_q & ~(6'h3F << emit_bits[lane]);
