@@ -795,6 +795,7 @@ module kilkee_zenc
   // Huffman lanes, each taking the streams lane, lane + LANES, ...
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic [1:0] stream;
+    logic       next_pass;
 
     assign stream = lane_pass[lane] * 2'(LANES) + 2'(lane);
 
@@ -815,8 +816,6 @@ module kilkee_zenc
     end
 
     // Start the next pass one cycle after the lane finishes the last
-    logic next_pass;
-
     always_ff @(posedge clk) begin
       if (!core_reset_n) begin
         next_pass <= 1'b0;

@@ -48,7 +48,7 @@ module zenc_fse_build
     DECIDE
   } phase_t;
 
-  // Predefined table of this kind
+  // Look up the predefined table
   function automatic logic [7:0] pre_norm(input logic [5:0] symbol);
     case (KIND)
       0: pre_norm = ll_pre_norm(symbol);
@@ -76,7 +76,7 @@ module zenc_fse_build
     endcase
   endfunction
 
-  // Price one predefined symbol, -1 and 0 taken as 1
+  // Price a symbol, taking -1 and 0 as 1
   function automatic logic [6:0] pre_cost(input logic [5:0] symbol);
     logic [7:0] norm;
     logic [6:0] index;
@@ -89,12 +89,48 @@ module zenc_fse_build
     bank_cost = 7'(fse_cost6({1'b0, (norm == 6'd0) ? 6'd1 : norm}));
   endfunction
 
+  // Reduce three rows to two
+  function automatic logic [55:0] compress(input logic [27:0] a, input logic [27:0] b, input logic [27:0] c);
+    logic [27:0] sum;
+    logic [27:0] carry;
+    sum = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {sum, carry};
+  endfunction
+
+  // Multiply count by scale into sum and carry rows, modulo 2^28
+  function automatic logic [55:0] product_rows(input logic [9:0] count, input logic [27:0] scale);
+    logic [27:0] row [10];
+    logic [27:0] level1 [7];
+    logic [27:0] level2 [5];
+    logic [27:0] level3 [4];
+    logic [27:0] level4 [3];
+    for (int i = 0; i < 10; i++) begin
+      row[i] = count[i] ? scale << i : 28'd0;
+    end
+    {level1[0], level1[1]} = compress(row[0], row[1], row[2]);
+    {level1[2], level1[3]} = compress(row[3], row[4], row[5]);
+    {level1[4], level1[5]} = compress(row[6], row[7], row[8]);
+    level1[6] = row[9];
+    {level2[0], level2[1]} = compress(level1[0], level1[1], level1[2]);
+    {level2[2], level2[3]} = compress(level1[3], level1[4], level1[5]);
+    level2[4] = level1[6];
+    {level3[0], level3[1]} = compress(level2[0], level2[1], level2[2]);
+    level3[2] = level2[3];
+    level3[3] = level2[4];
+    {level4[0], level4[1]} = compress(level3[0], level3[1], level3[2]);
+    level4[2] = level3[3];
+    return compress(level4[0], level4[1], level4[2]);
+  endfunction
+
   phase_t     phase;
   logic [5:0] step;
   logic       write_bank;
+  logic       prev_bank;
 
-  // Present symbols
+  // Find the present symbols
   logic [NSYM-1:0] present;
+  logic [63:0]     present_any;
   logic [5:0]      present_low;
   logic [5:0]      present_high;
   logic [5:0]      present_count;
@@ -104,6 +140,8 @@ module zenc_fse_build
       present[s] = |counts[10*s +: 10];
     end
   end
+
+  assign present_any = 64'(present);
 
   // Count them in two halves, then add
   always_ff @(posedge clk) begin
@@ -125,82 +163,103 @@ module zenc_fse_build
   // Divide 2^22 by the total, one quotient bit a cycle
   logic [9:0]  divide_rest;
   logic [10:0] divide_shifted;
-  logic [10:0] divide_trial;
+  logic [9:0]  divide_trial;
   logic        divide_borrow;
+  logic        quotient_valid;
+  logic        quotient_bit;
   logic [6:0]  free_slots;
   logic [27:0] scale;
 
   assign divide_shifted = {divide_rest, step == 6'd22};
-  assign {divide_borrow, divide_trial} = {1'b0, divide_shifted} - {2'b00, total};
+  assign divide_borrow = divide_shifted < {1'b0, total};
+  assign divide_trial = 10'(divide_shifted - {1'b0, total});
   assign free_slots = 7'd64 - {1'b0, present_count};
+
+  always_ff @(posedge clk) begin
+    quotient_valid <= phase == DIVIDE;
+    quotient_bit <= !divide_borrow;
+    if (phase == COUNT) begin
+      divide_rest <= '0;
+    end else if (phase == DIVIDE) begin
+      divide_rest <= divide_borrow ? divide_shifted[9:0] : divide_trial;
+    end
+  end
 
   // Multiply the free slots by the quotient as its bits arrive, high bit first
   always_ff @(posedge clk) begin
     if (phase == COUNT) begin
-      divide_rest <= '0;
       scale <= '0;
-    end else if (phase == DIVIDE) begin
-      divide_rest <= divide_borrow ? divide_shifted[9:0] : divide_trial[9:0];
-      scale <= {scale[26:0], 1'b0} + (divide_borrow ? 28'd0 : 28'(free_slots));
+    end else if (quotient_valid) begin
+      scale <= {scale[26:0], 1'b0} + (quotient_bit ? 28'(free_slots) : 28'd0);
     end
   end
 
-  // Table storage
+  // Hold the tables
   logic [NSYM*6-1:0] norm_store [BANKS];
   logic [NSYM*6-1:0] cumul_store [BANKS];
   logic [64*6-1:0]   state_store [BANKS];
-  logic [NSYM*6-1:0] norm_write;
+  logic [5:0]        norm_head;
   logic [NSYM*6-1:0] norm_prior;
   logic [NSYM*6-1:0] cumul_write;
-  logic [BANKS-1:0]  shift_clk;
-  logic [BANKS-1:0]  state_clk;
-  logic              shift_enable;
-  logic [5:0]        shift_norm;
+  logic [NSYM*6-1:0] norm_read;
+  logic [NSYM*6-1:0] cumul_read;
+  logic [64*6-1:0]   state_read;
+  logic              read_bank;
 
-  // Symbol pipeline, stage 1
+  // Select the bank being written, the previous one and the one read
+  if (BANKS == 2) begin : g_two_banks
+    assign norm_head = write_bank ? norm_store[1][5:0] : norm_store[0][5:0];
+    assign cumul_write = write_bank ? cumul_store[1] : cumul_store[0];
+    assign norm_prior = prev_bank ? norm_store[1] : norm_store[0];
+    assign norm_read = read_bank ? norm_store[1] : norm_store[0];
+    assign cumul_read = read_bank ? cumul_store[1] : cumul_store[0];
+    assign state_read = read_bank ? state_store[1] : state_store[0];
+  end else begin : g_one_bank
+    assign norm_head = norm_store[0][5:0];
+    assign cumul_write = cumul_store[0];
+    assign norm_prior = norm_store[0];
+    assign norm_read = norm_store[0];
+    assign cumul_read = cumul_store[0];
+    assign state_read = state_store[0];
+  end
+
+  // Issue a symbol: count and norm to price
   logic        symbol_issue;
   logic [5:0]  largest;
+  logic [5:0]  adjust;
+  logic [5:0]  adjust_norm;
+  logic [5:0]  prior_norm;
   logic        e1_valid;
   logic [5:0]  e1_symbol;
   logic [9:0]  e1_count;
-  logic [6:0]  e1_cost;
+  logic [5:0]  e1_norm;
+  logic [6:0]  e1_pre_cost;
   logic        e1_pre_zero;
   logic        e1_prior_zero;
-  logic [5:0]  adjust;
-  logic [5:0]  adjust_head;
-  logic [5:0]  adjust_norm;
-  logic [5:0]  running_cumul;
-  logic [5:0]  prior_norm;
-  logic        prev_bank;
 
   assign symbol_issue = (phase == NORMALIZE || phase == ADJUST || (PRICED && phase == SPREAD)) &&
                         step <= LAST_SYMBOL;
-  assign adjust_head = norm_write[5:0];
-  assign adjust_norm = adjust_head + ((step == largest) ? adjust : 6'd0);
+  assign adjust_norm = norm_head + ((step == largest) ? adjust : 6'd0);
   assign prior_norm = norm_prior[6*step +: 6];
 
   always_ff @(posedge clk) begin
     if (symbol_issue) begin
       e1_symbol <= step;
       e1_count <= counts[10*step +: 10];
+      e1_norm <= (phase == ADJUST) ? adjust_norm : prior_norm;
+      e1_pre_cost <= pre_cost(step);
       e1_pre_zero <= pre_norm(step) == 8'd0;
       e1_prior_zero <= prior_norm == 6'd0;
-      if (phase == NORMALIZE) begin
-        e1_cost <= pre_cost(step);
-      end else if (phase == ADJUST) begin
-        e1_cost <= bank_cost(adjust_norm);
-      end else begin
-        e1_cost <= bank_cost(prior_norm);
-      end
     end
   end
 
-  // Symbol pipeline, stage 2
+  // Form product rows, look up the cost
   logic        e2_valid;
   logic        e2_present;
-  logic [27:0] e2_low;
-  logic [22:0] e2_high;
-  logic [16:0] e2_cost;
+  logic [9:0]  e2_count;
+  logic [6:0]  e2_cost;
+  logic [27:0] e2_sum;
+  logic [27:0] e2_carry;
   logic [9:0]  largest_count;
   logic [5:0]  last_present;
   logic        pre_bad;
@@ -209,9 +268,9 @@ module zenc_fse_build
   always_ff @(posedge clk) begin
     if (e1_valid) begin
       e2_present <= e1_count != 10'd0;
-      e2_low <= 28'(e1_count[4:0] * scale);
-      e2_high <= 23'(e1_count[9:5] * scale[22:0]);
-      e2_cost <= e1_count * e1_cost;
+      e2_count <= e1_count;
+      e2_cost <= (phase == NORMALIZE) ? e1_pre_cost : bank_cost(e1_norm);
+      {e2_sum, e2_carry} <= product_rows(e1_count, scale);
     end
   end
 
@@ -237,20 +296,22 @@ module zenc_fse_build
     end
   end
 
-  // Symbol pipeline, stage 3
+  // Finish the normalized count and weighted cost
   logic        e3_valid;
-  logic [27:0] e2_product;
+  logic [5:0]  e2_quotient;
   logic [6:0]  e3_norm;
+  logic [16:0] e3_cost;
   logic [6:0]  norm_sum;
   logic [19:0] pre_total;
   logic [19:0] prior_total;
   logic [19:0] fse_total;
 
-  assign e2_product = e2_low + {e2_high, 5'd0};
+  assign e2_quotient = 6'((e2_sum + e2_carry) >> 22);
 
   always_ff @(posedge clk) begin
     if (e2_valid) begin
-      e3_norm <= e2_present ? 7'd1 + {1'b0, e2_product[27:22]} : 7'd0;
+      e3_norm <= e2_present ? 7'd1 + {1'b0, e2_quotient} : 7'd0;
+      e3_cost <= e2_count * e2_cost;
     end
   end
 
@@ -260,12 +321,12 @@ module zenc_fse_build
       pre_total <= '0;
       prior_total <= '0;
       fse_total <= '0;
-    end else if (e2_valid && phase == NORMALIZE) begin
-      pre_total <= pre_total + 20'(e2_cost);
-    end else if (e2_valid && phase == ADJUST) begin
-      fse_total <= fse_total + 20'(e2_cost);
-    end else if (e2_valid && phase == SPREAD) begin
-      prior_total <= prior_total + 20'(e2_cost);
+    end else if (e3_valid && phase == NORMALIZE) begin
+      pre_total <= pre_total + 20'(e3_cost);
+    end else if (e3_valid && phase == ADJUST) begin
+      fse_total <= fse_total + 20'(e3_cost);
+    end else if (e3_valid && phase == SPREAD) begin
+      prior_total <= prior_total + 20'(e3_cost);
     end
   end
 
@@ -280,7 +341,9 @@ module zenc_fse_build
 
   assign adjust = 6'(7'd64 - norm_sum);
 
-  // Running first state index
+  // Accumulate the first state indices
+  logic [5:0] running_cumul;
+
   always_ff @(posedge clk) begin
     if (phase == NORMALIZE) begin
       running_cumul <= '0;
@@ -290,19 +353,26 @@ module zenc_fse_build
   end
 
   // Shift the norms in, then rotate them once with the remainder added
+  wire [BANKS-1:0]  shift_clk;
+  logic             shift_enable;
+  logic [5:0]       shift_norm;
+
   assign shift_enable = (phase == NORMALIZE) ? e3_valid : (phase == ADJUST && symbol_issue);
   assign shift_norm = (phase == NORMALIZE) ? e3_norm[5:0] : adjust_norm;
 
   for (genvar b = 0; b < BANKS; b++) begin : g_bank_shift
+    logic              load;
+    logic [NSYM*6-1:0] norm_bank;
+    logic [NSYM*6-1:0] cumul_bank;
+
+    assign load = shift_enable && 32'(write_bank) == b;
+
     zenc_clock_gate u_shift_gate (
       .clk       (clk),
-      .enable    (shift_enable && 32'(write_bank) == b),
+      .enable    (load),
       .scan_en   (scan_en),
       .gated_clk (shift_clk[b])
     );
-
-    logic [NSYM*6-1:0] norm_bank;
-    logic [NSYM*6-1:0] cumul_bank;
 
     always_ff @(posedge shift_clk[b]) begin
       norm_bank <= {shift_norm, norm_bank[NSYM*6-1:6]};
@@ -313,32 +383,8 @@ module zenc_fse_build
     assign cumul_store[b] = cumul_bank;
   end
 
-  // Select the bank being written, the previous one and the one read
-  logic [NSYM*6-1:0] norm_read;
-  logic [NSYM*6-1:0] cumul_read;
-  logic [64*6-1:0]   state_read;
-  logic              read_bank;
-
-  if (BANKS == 2) begin : g_two_banks
-    assign norm_write = write_bank ? norm_store[1] : norm_store[0];
-    assign cumul_write = write_bank ? cumul_store[1] : cumul_store[0];
-    assign norm_prior = prev_bank ? norm_store[1] : norm_store[0];
-    assign norm_read = read_bank ? norm_store[1] : norm_store[0];
-    assign cumul_read = read_bank ? cumul_store[1] : cumul_store[0];
-    assign state_read = read_bank ? state_store[1] : state_store[0];
-  end else begin : g_one_bank
-    assign norm_write = norm_store[0];
-    assign cumul_write = cumul_store[0];
-    assign norm_prior = norm_store[0];
-    assign norm_read = norm_store[0];
-    assign cumul_read = cumul_store[0];
-    assign state_read = state_store[0];
-  end
-
-  // Spread: find the symbol of placement 3*p mod 64 for position p
+  // Step the placement, 3*p mod 64 for position p
   logic [5:0]      spread_place;
-  logic [NSYM-1:0] spread_reach;
-  logic [NSYM-1:0] spread_above;
   logic [NSYM-1:0] spread_hit;
   logic            s2_valid;
   logic [NSYM-1:0] s2_hit;
@@ -347,34 +393,32 @@ module zenc_fse_build
   logic [5:0]      s3_index;
   logic [5:0]      s3_position;
 
-  assign spread_place = 6'(step * 6'd3);
+  always_ff @(posedge clk) begin
+    if (phase == LOAD) begin
+      spread_place <= '0;
+    end else if (phase == SPREAD) begin
+      spread_place <= spread_place + 6'd3;
+    end
+  end
 
+  // Find the owner of the placement: its first index is at or below it, the next symbol's is above it.
+  // Read a next first index of 0 as 64, where it wrapped.
   always_comb begin
     for (int s = 0; s < NSYM; s++) begin
-      spread_reach[s] = present[s] && cumul_write[6*s +: 6] <= spread_place;
+      logic [5:0] first;
+      logic [5:0] next;
+      first = cumul_write[6*s +: 6];
+      next = (s == NSYM - 1) ? 6'd0 : cumul_write[6*(s+1) +: 6];
+      spread_hit[s] = present[s] && first <= spread_place && (next == 6'd0 || spread_place < next);
     end
   end
-
-  // Mark every symbol that has a reaching symbol above it
-  always_comb begin
-    logic [NSYM-1:0] above;
-    above = spread_reach >> 1;
-    for (int distance = 1; distance < NSYM; distance = distance * 2) begin
-      above = above | (above >> distance);
-    end
-    spread_above = above;
-  end
-
-  assign spread_hit = spread_reach & ~spread_above;
 
   always_ff @(posedge clk) begin
-    if (phase == SPREAD) begin
-      s2_hit <= spread_hit;
-      s2_position <= step;
-    end
+    s2_hit <= spread_hit;
+    s2_position <= step;
   end
 
-  // Next state index of the symbol, from its cursor
+  // Take the symbol's next state index from its cursor
   logic [NSYM*6-1:0] cursor;
   logic [5:0]        cursor_hit;
   logic              cursor_clk;
@@ -404,22 +448,25 @@ module zenc_fse_build
   end
 
   always_ff @(posedge clk) begin
-    if (s2_valid) begin
-      s3_index <= cursor_hit;
-      s3_position <= s2_position;
-    end
+    s3_index <= cursor_hit;
+    s3_position <= s2_position;
   end
 
   // Write the state table
+  wire [BANKS-1:0] state_clk;
+
   for (genvar b = 0; b < BANKS; b++) begin : g_bank_state
+    logic            load;
+    logic [64*6-1:0] state_bank;
+
+    assign load = s3_valid && 32'(write_bank) == b;
+
     zenc_clock_gate u_state_gate (
       .clk       (clk),
-      .enable    (s3_valid && 32'(write_bank) == b),
+      .enable    (load),
       .scan_en   (scan_en),
       .gated_clk (state_clk[b])
     );
-
-    logic [64*6-1:0] state_bank;
 
     always_ff @(posedge state_clk[b]) begin
       for (int i = 0; i < 64; i++) begin
@@ -432,12 +479,16 @@ module zenc_fse_build
     assign state_store[b] = state_bank;
   end
 
-  // Sequence control
-  logic spread_last;
-  logic decide_last;
+  // Step through the build
+  localparam logic [5:0] DECIDE_LAST = 6'd5;
 
-  assign spread_last = phase == SPREAD && step == 6'd63;
-  assign decide_last = phase == DECIDE && step == 6'd3;
+  logic pipe_busy;
+  logic decide_step;
+  logic finish;
+
+  assign pipe_busy = e1_valid || e2_valid || e3_valid;
+  assign decide_step = phase == DECIDE && !s2_valid && !s3_valid;
+  assign finish = decide_step && step == DECIDE_LAST;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -474,7 +525,7 @@ module zenc_fse_build
         NORMALIZE: begin
           if (step <= LAST_SYMBOL) begin
             step <= step + 6'd1;
-          end else if (!e1_valid && !e2_valid && !e3_valid) begin
+          end else if (!pipe_busy) begin
             phase <= ADJUST;
             step <= '0;
           end
@@ -482,7 +533,7 @@ module zenc_fse_build
         ADJUST: begin
           if (step <= LAST_SYMBOL) begin
             step <= step + 6'd1;
-          end else if (!e1_valid && !e2_valid) begin
+          end else if (!pipe_busy) begin
             phase <= LOAD;
           end
         end
@@ -492,15 +543,15 @@ module zenc_fse_build
         end
         SPREAD: begin
           step <= step + 6'd1;
-          if (spread_last) begin
+          if (step == 6'd63) begin
             phase <= DECIDE;
-            step <= PRICED ? 6'd0 : 6'd3;
+            step <= PRICED ? 6'd0 : DECIDE_LAST;
           end
         end
         DECIDE: begin
-          if (!s2_valid && !s3_valid) begin
+          if (decide_step) begin
             step <= step + 6'd1;
-            if (decide_last) begin
+            if (finish) begin
               phase <= IDLE;
             end
           end
@@ -512,106 +563,105 @@ module zenc_fse_build
     end
   end
 
-  // Bank for this build: never the one the previous table lives in
+  // Build into the bank the previous table does not use
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_bank <= 1'b0;
     end else if (phase == IDLE && start) begin
-      write_bank <= (BANKS == 2) ? !prev_bank : 1'b0;
+      write_bank <= (BANKS == 2) && !prev_bank;
     end
   end
 
-  // Previous table
+  // Remember the previous table
   logic       prev_valid;
   logic [1:0] prev_mode;
   logic [5:0] prev_symbol;
 
-  // Mode choice in tie order: RLE, repeat, predefined, FSE
+  // Add the description estimate to the new table cost
+  logic [19:0] fse_cost;
+
+  always_ff @(posedge clk) begin
+    if (phase == LOAD) begin
+      fse_cost <= fse_total + 20'd16 * (20'd4 + 20'd7 * (20'(last_present) + 20'd1));
+    end
+  end
+
+  // Offer the modes in tie order, one a cycle: RLE, repeat, predefined, FSE
+  logic        offer_ok;
+  logic [19:0] offer_cost;
+  logic [1:0]  offer_mode;
   logic        option_ok;
+  logic        option_fse;
   logic [19:0] option_cost;
   logic [1:0]  option_mode;
   logic        best_valid;
   logic [19:0] best_cost;
   logic [1:0]  best_mode;
-  logic [19:0] describe_cost;
-  logic        decide_step;
-
-  assign describe_cost = 20'd16 * (20'd4 + 20'd7 * (20'(last_present) + 20'd1));
-  assign decide_step = phase == DECIDE && !s2_valid && !s3_valid;
 
   always_comb begin
-    option_ok = 1'b0;
-    option_cost = '0;
-    option_mode = MODE_FSE;
+    offer_ok = 1'b0;
+    offer_cost = '0;
+    offer_mode = MODE_FSE;
     case (step[1:0])
       2'd0: begin
-        option_ok = present_count == 6'd1;
-        option_cost = 20'd128;
-        option_mode = MODE_RLE;
+        offer_ok = present_count == 6'd1;
+        offer_cost = 20'd128;
+        offer_mode = MODE_RLE;
       end
       2'd1: begin
-        option_mode = MODE_REPEAT;
+        offer_mode = MODE_REPEAT;
         if (repeat_enable && prev_valid) begin
           if (prev_mode == MODE_RLE) begin
-            option_ok = present_count == 6'd1 && present[prev_symbol];
-            option_cost = '0;
+            offer_ok = present_count == 6'd1 && present_any[prev_symbol];
           end else if (prev_mode == MODE_PREDEFINED) begin
-            option_ok = !pre_bad;
-            option_cost = pre_total;
+            offer_ok = !pre_bad;
+            offer_cost = pre_total;
           end else begin
-            option_ok = !prior_bad;
-            option_cost = prior_total;
+            offer_ok = !prior_bad;
+            offer_cost = prior_total;
           end
         end
       end
       2'd2: begin
-        option_ok = !pre_bad;
-        option_cost = pre_total;
-        option_mode = MODE_PREDEFINED;
+        offer_ok = !pre_bad;
+        offer_cost = pre_total;
+        offer_mode = MODE_PREDEFINED;
       end
       default: begin
-        option_ok = (fse_enable && present_count >= 6'd2) || !best_valid;
-        option_cost = fse_total + describe_cost;
-        option_mode = MODE_FSE;
+        offer_ok = fse_enable && present_count >= 6'd2;
+        offer_cost = fse_cost;
+        offer_mode = MODE_FSE;
       end
     endcase
   end
 
+  // Keep the lower cost, with FSE as the fallback when nothing else is possible
   always_ff @(posedge clk) begin
     if (phase == SPREAD) begin
+      option_ok <= 1'b0;
       best_valid <= 1'b0;
-    end else if (decide_step && option_ok && (!best_valid || option_cost < best_cost)) begin
-      best_valid <= 1'b1;
-      best_cost <= option_cost;
-      best_mode <= option_mode;
+    end else if (decide_step) begin
+      option_ok <= offer_ok && step <= 6'd3;
+      option_fse <= step == 6'd3;
+      option_cost <= offer_cost;
+      option_mode <= offer_mode;
+      if ((option_ok || (option_fse && !best_valid)) && (!best_valid || option_cost < best_cost)) begin
+        best_valid <= 1'b1;
+        best_cost <= option_cost;
+        best_mode <= option_mode;
+      end
     end
   end
 
-  // Results and previous-table state
-  logic [1:0] prev_sel;
-
-  assign prev_sel = (prev_mode == MODE_RLE) ? 2'd3 :
-                    (prev_mode == MODE_PREDEFINED) ? 2'd2 : {1'b0, prev_bank};
-
+  // Publish the result, update the previous table
   if (PRICED) begin : g_result
-    logic       finish;
-    logic [1:0] final_mode;
-    logic [5:0] final_symbol;
+    logic [1:0] prev_sel;
+    logic [5:0] best_symbol;
 
-    assign finish = decide_step && decide_last;
-
-    always_comb begin
-      final_mode = best_mode;
-      final_symbol = '0;
-      if (option_ok && (!best_valid || option_cost < best_cost)) begin
-        final_mode = option_mode;
-      end
-      if (final_mode == MODE_RLE) begin
-        final_symbol = largest;
-      end else if (final_mode == MODE_REPEAT && prev_mode == MODE_RLE) begin
-        final_symbol = prev_symbol;
-      end
-    end
+    assign prev_sel = (prev_mode == MODE_RLE) ? 2'd3 :
+                      (prev_mode == MODE_PREDEFINED) ? 2'd2 : {1'b0, prev_bank};
+    assign best_symbol = (best_mode == MODE_RLE) ? largest :
+                         (best_mode == MODE_REPEAT && prev_mode == MODE_RLE) ? prev_symbol : 6'd0;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -623,10 +673,10 @@ module zenc_fse_build
       end else begin
         done <= finish;
         if (finish) begin
-          mode <= final_mode;
-          cost16 <= (final_mode == option_mode) ? option_cost : best_cost;
-          rle_symbol <= final_symbol;
-          case (final_mode)
+          mode <= best_mode;
+          cost16 <= best_cost;
+          rle_symbol <= best_symbol;
+          case (best_mode)
             MODE_RLE: table_sel <= 2'd3;
             MODE_PREDEFINED: table_sel <= 2'd2;
             MODE_FSE: table_sel <= {1'b0, write_bank};
@@ -636,22 +686,26 @@ module zenc_fse_build
       end
     end
 
-    // Keep the bank of the last FSE table even when cleared, since its block may still encode
+    // Keep the bank of the last FSE table when cleared, because its block may still be encoding
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        prev_bank <= 1'b0;
+      end else if (finish && best_mode == MODE_FSE) begin
+        prev_bank <= write_bank;
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         prev_valid <= 1'b0;
         prev_mode <= MODE_PREDEFINED;
-        prev_bank <= 1'b0;
         prev_symbol <= '0;
       end else if (prev_clear) begin
         prev_valid <= 1'b0;
-      end else if (finish && final_mode != MODE_REPEAT) begin
+      end else if (finish && best_mode != MODE_REPEAT) begin
         prev_valid <= 1'b1;
-        prev_mode <= final_mode;
-        prev_symbol <= final_symbol;
-        if (final_mode == MODE_FSE) begin
-          prev_bank <= write_bank;
-        end
+        prev_mode <= best_mode;
+        prev_symbol <= best_symbol;
       end
     end
   end else begin : g_plain
@@ -659,7 +713,7 @@ module zenc_fse_build
       if (!rst_n) begin
         done <= 1'b0;
       end else begin
-        done <= decide_step && decide_last;
+        done <= finish;
       end
     end
 
@@ -673,7 +727,7 @@ module zenc_fse_build
     assign prev_symbol = '0;
   end
 
-  // Read side for the encoder
+  // Serve the selected table to the encoder
   logic read_predefined;
 
   assign read_bank = (BANKS == 2) && read_sel[0];

@@ -27,6 +27,7 @@ module zenc_fse_ncount #(
   logic signed [7:0] count;
   logic [6:0]        remaining;
   logic [6:0]        threshold;
+  logic [7:0]        largest;
   logic [2:0]        bits;
   logic              header;
   logic              previous_zero;
@@ -37,7 +38,7 @@ module zenc_fse_ncount #(
   assign advance = !chunk_valid || chunk_ready;
   assign last_symbol = symbol == 6'(NSYM - 1);
 
-  // Fetch the count of the next symbol
+  // Fetch the next count
   logic [5:0]        next_symbol;
   logic signed [7:0] next_count;
 
@@ -45,21 +46,21 @@ module zenc_fse_ncount #(
   assign next_count = norm_flat[8*next_symbol +: 8];
 
   // Encode the current count
+  // Compare the value, not the offset value, with the largest, since an offset value is never below it.
   logic       in_run;
   logic [6:0] magnitude;
   logic [7:0] value;
-  logic [7:0] largest;
   logic [7:0] coded;
   logic [2:0] coded_bits;
   logic [6:0] left;
   logic [2:0] left_high;
+  logic [6:0] left_threshold;
 
   assign in_run = previous_zero && count == 8'sd0;
   assign magnitude = count[7] ? 7'd1 : count[6:0];
   assign value = 8'(count + 8'sd1);
-  assign largest = {threshold, 1'b0} - 8'd1 - {1'b0, remaining};
   assign coded = (value >= {1'b0, threshold}) ? value + largest : value;
-  assign coded_bits = (coded < largest) ? bits - 3'd1 : bits;
+  assign coded_bits = (value < largest) ? bits - 3'd1 : bits;
   assign left = remaining - magnitude;
 
   always_comb begin
@@ -71,7 +72,9 @@ module zenc_fse_ncount #(
     end
   end
 
-  // Assemble the chunk: header, zero-run field, count
+  assign left_threshold = 7'd1 << left_high;
+
+  // Assemble header, zero-run field and count
   logic [15:0] step_data;
   logic [4:0]  step_bits;
   logic        step_emit;
@@ -99,7 +102,7 @@ module zenc_fse_ncount #(
     end
   end
 
-  // Pad to a byte
+  // Pad to a byte once every chunk is counted
   logic [2:0] pad_bits;
 
   assign pad_bits = 3'd0 - total_bits[2:0];
@@ -114,6 +117,7 @@ module zenc_fse_ncount #(
       done <= 1'b0;
       if (chunk_valid && chunk_ready) begin
         chunk_valid <= 1'b0;
+        total_bits <= total_bits + 10'(chunk_bits);
       end
       case (phase)
         IDLE: begin
@@ -125,18 +129,14 @@ module zenc_fse_ncount #(
         RUN: begin
           if (advance) begin
             chunk_valid <= step_emit;
-            if (step_emit) begin
-              total_bits <= total_bits + 10'(step_bits);
-            end
             if ((!in_run && left == 7'd1) || last_symbol) begin
               phase <= PAD;
             end
           end
         end
         PAD: begin
-          if (advance) begin
+          if (!chunk_valid) begin
             chunk_valid <= pad_bits != 3'd0;
-            total_bits <= total_bits + 10'(pad_bits);
             phase <= FINISH;
           end
         end
@@ -150,13 +150,14 @@ module zenc_fse_ncount #(
     end
   end
 
-  // Symbol state
+  // Advance the symbol state
   always_ff @(posedge clk) begin
     if (phase == IDLE) begin
       symbol <= '0;
       count <= norm_flat[7:0];
       remaining <= 7'd65;
       threshold <= 7'd64;
+      largest <= 8'd62;
       bits <= 3'd7;
       header <= 1'b1;
       previous_zero <= 1'b0;
@@ -171,18 +172,19 @@ module zenc_fse_ncount #(
         previous_zero <= count == 8'sd0;
         zero_run <= '0;
         remaining <= left;
-        threshold <= 7'd1 << left_high;
+        threshold <= left_threshold;
+        largest <= {left_threshold, 1'b0} - 8'd1 - {1'b0, left};
         bits <= left_high + 3'd1;
       end
     end
   end
 
-  // Output chunk
+  // Load the output chunk
   always_ff @(posedge clk) begin
     if (phase == RUN && advance) begin
       chunk_data <= step_data;
       chunk_bits <= step_bits;
-    end else if (phase == PAD && advance) begin
+    end else if (phase == PAD && !chunk_valid) begin
       chunk_data <= '0;
       chunk_bits <= {2'b00, pad_bits};
     end

@@ -47,7 +47,7 @@ module zenc_seq_enc
   localparam logic [1:0] MODE_RLE = 2'd1;
   localparam logic [1:0] MODE_FSE = 2'd2;
 
-  // Table order inside this unit
+  // Index the tables
   localparam int LL = 0;
   localparam int OF = 1;
   localparam int ML = 2;
@@ -60,7 +60,7 @@ module zenc_seq_enc
     FINAL
   } phase_t;
 
-  // Code of a literal length
+  // Map a literal length to its code
   function automatic logic [5:0] ll_code(input logic [15:0] length);
     logic [5:0] code;
     code = 6'd16;
@@ -80,7 +80,7 @@ module zenc_seq_enc
     return code;
   endfunction
 
-  // Code of a match length, given the match length minus 3
+  // Map a match length minus 3 to its code
   function automatic logic [5:0] ml_code(input logic [15:0] base);
     logic [5:0] code;
     code = 6'd32;
@@ -121,7 +121,7 @@ module zenc_seq_enc
   logic       pipe_clk;
   logic       loop_clk;
 
-  // Block descriptor
+  // Latch the block descriptor
   logic [9:0] count;
   logic [1:0] modes [3];
   logic [1:0] sels [3];
@@ -161,7 +161,7 @@ module zenc_seq_enc
   assign logs[OF] = (sels[OF] == 2'd3) ? 3'd0 : of_table_log;
   assign logs[ML] = (sels[ML] == 2'd3) ? 3'd0 : ml_table_log;
 
-  // Tables on one width
+  // Widen the tables to one size
   logic [53*8-1:0] norm_in [3];
   logic [53*7-1:0] cumul_in [3];
   logic [64*7-1:0] state_in [3];
@@ -176,7 +176,7 @@ module zenc_seq_enc
   assign state_in[OF] = of_state_flat;
   assign state_in[ML] = ml_state_flat;
 
-  // Output word and stall
+  // Stall while the word waits
   logic         word_load;
   logic [127:0] word_data;
   logic         word_clk;
@@ -193,7 +193,7 @@ module zenc_seq_enc
   logic         queue_write;
   logic         queue_read;
   logic [127:0] queue_word [2];
-  logic [1:0]   queue_clk;
+  wire [1:0]    queue_clk;
   logic         queue_pop;
 
   assign sb_read = phase != IDLE && fetch_left != 9'd0 && 3'(queue_count) + 3'(fetch_pending) <= 3'd1;
@@ -234,21 +234,24 @@ module zenc_seq_enc
     end
   end
 
-  for (genvar e = 0; e < 2; e++) begin : g_queue
-    zenc_clock_gate u_queue_gate (
-      .clk       (clk),
-      .enable    (fetch_pending && 32'(queue_write) == e),
-      .scan_en   (scan_en),
-      .gated_clk (queue_clk[e])
-    );
-
+  for (genvar entry = 0; entry < 2; entry++) begin : g_queue
+    logic         load;
     logic [127:0] word;
 
-    always_ff @(posedge queue_clk[e]) begin
+    assign load = fetch_pending && 32'(queue_write) == entry;
+
+    zenc_clock_gate u_queue_gate (
+      .clk       (clk),
+      .enable    (load),
+      .scan_en   (scan_en),
+      .gated_clk (queue_clk[entry])
+    );
+
+    always_ff @(posedge queue_clk[entry]) begin
       word <= sb_rdata;
     end
 
-    assign queue_word[e] = word;
+    assign queue_word[entry] = word;
   end
 
   // Pick one sequence a cycle, upper half first, then the flush token
@@ -277,7 +280,7 @@ module zenc_seq_enc
     end
   end
 
-  // Pipeline clock, held while the output word waits for its grant
+  // Hold the pipeline until the grant
   zenc_clock_gate u_pipe_gate (
     .clk       (clk),
     .enable    (advance && phase != IDLE),
@@ -285,7 +288,7 @@ module zenc_seq_enc
     .gated_clk (pipe_clk)
   );
 
-  // Stage valid bits
+  // Advance the stage valid bits
   logic d_valid;
   logic c_valid;
   logic x_valid;
@@ -315,7 +318,7 @@ module zenc_seq_enc
     end
   end
 
-  // Stage d: the picked sequence
+  // Register the picked sequence
   logic        d_first;
   logic        d_flush;
   logic [63:0] d_sequence;
@@ -326,13 +329,13 @@ module zenc_seq_enc
     d_sequence <= pick_half ? head_word[127:64] : head_word[63:0];
   end
 
-  // Stage c: codes
+  // Derive the codes
   logic        c_first;
   logic        c_flush;
   logic [5:0]  c_code [3];
   logic [15:0] c_literal;
   logic [15:0] c_match;
-  logic [31:0] c_offset;
+  logic [30:0] c_offset;
   logic [15:0] d_match;
 
   assign d_match = d_sequence[31:16] - 16'd3;
@@ -345,10 +348,10 @@ module zenc_seq_enc
     c_code[OF] <= {1'b0, high_bit(d_sequence[63:32])};
     c_literal <= d_sequence[15:0];
     c_match <= d_match;
-    c_offset <= d_sequence[63:32];
+    c_offset <= d_sequence[62:32];
   end
 
-  // Stage x: extra bits and the table entries of each code
+  // Mask extra bits, fetch table entries
   logic        x_first;
   logic        x_flush;
   logic [4:0]  x_literal_bits;
@@ -373,17 +376,18 @@ module zenc_seq_enc
     x_offset_bits <= c_code[OF][4:0];
     x_literal <= c_literal & 16'(low_mask(c_literal_bits));
     x_match <= c_match & 16'(low_mask(c_match_bits));
-    x_offset <= c_offset[30:0] & 31'(low_mask(c_code[OF][4:0]));
+    x_offset <= c_offset & 31'(low_mask(c_code[OF][4:0]));
     for (int t = 0; t < 3; t++) begin
       x_norm[t] <= norm_in[t][8*c_code[t] +: 8];
       x_cumul[t] <= cumul_in[t][7*c_code[t] +: 7];
     end
   end
 
-  // Stage t: symbol transform one cycle ahead of the state loop
+  // Derive the transforms a cycle ahead
   logic        t_first;
   logic        t_flush;
   logic [2:0]  t_shift [3];
+  logic [2:0]  t_lower_shift [3];
   logic [7:0]  t_least [3];
   logic [5:0]  t_delta [3];
   logic [62:0] t_extra;
@@ -399,6 +403,7 @@ module zenc_seq_enc
       norm = x_norm[t][7] ? 6'd1 : x_norm[t][5:0];
       below = 3'(high_bit(32'(norm - 6'd1)));
       most = logs[t] - below;
+      t_lower_shift[t] <= most - 3'd1;
       if (x_first) begin
         t_shift[t] <= 3'd7;
         t_least[t] <= '0;
@@ -414,25 +419,26 @@ module zenc_seq_enc
     t_extra_bits <= 6'(x_literal_bits) + 6'(x_match_bits) + 6'(x_offset_bits);
   end
 
-  // State loop: both candidate next states from the table, the state compare picks one
+  // Step the state loop: read both candidates, let the compare pick.
+  // Take the upper candidate outright on the first step, so an unknown state after reset never selects.
   logic [6:0] state [3];
   logic [6:0] state_next [3];
   logic [2:0] state_bits [3];
 
   always_comb begin
     for (int t = 0; t < 3; t++) begin
-      logic [6:0] upper;
-      logic [6:0] lower;
+      logic [5:0] upper;
+      logic [5:0] lower;
       logic [5:0] upper_index;
       logic [5:0] lower_index;
       logic       take_upper;
-      upper = state[t] >> t_shift[t];
-      lower = state[t] >> (t_shift[t] - 3'd1);
-      upper_index = upper[5:0] + t_delta[t];
-      lower_index = lower[5:0] + t_delta[t];
-      take_upper = {1'b0, state[t]} >= t_least[t];
+      upper = 6'(state[t] >> t_shift[t]);
+      lower = 6'(state[t] >> t_lower_shift[t]);
+      upper_index = upper + t_delta[t];
+      lower_index = lower + t_delta[t];
+      take_upper = t_first || {1'b0, state[t]} >= t_least[t];
       state_next[t] = take_upper ? state_in[t][7*upper_index +: 7] : state_in[t][7*lower_index +: 7];
-      state_bits[t] = take_upper ? t_shift[t] : t_shift[t] - 3'd1;
+      state_bits[t] = take_upper ? t_shift[t] : t_lower_shift[t];
     end
   end
 
@@ -449,7 +455,7 @@ module zenc_seq_enc
     end
   end
 
-  // Stage l: state bits to write, in table order
+  // Capture the state bits
   logic        l_flush;
   logic [6:0]  l_value [3];
   logic [2:0]  l_bits [3];
@@ -472,7 +478,7 @@ module zenc_seq_enc
     end
   end
 
-  // Stage p: state fields OF, ML, LL per sequence, ML, OF, LL at the flush
+  // Order the state fields: OF, ML, LL for a sequence, but ML, OF, LL at the flush
   logic        p_flush;
   logic [17:0] p_states;
   logic [4:0]  p_state_bits;
@@ -510,7 +516,6 @@ module zenc_seq_enc
   logic [15:0]     chunk_data;
   logic [4:0]      chunk_bits;
   logic            describe_done;
-  logic [9:0]      describe_total;
   logic [1:0]      kind_mode;
 
   assign kind_mode = modes[describe_kind];
@@ -520,7 +525,7 @@ module zenc_seq_enc
                          (describe_busy ? describe_done : (kind_mode != MODE_FSE && (kind_mode != MODE_RLE || advance)));
   assign chunk_ready = describe_busy && advance;
 
-  // Only FSE-mode tables are described, and their counts are never -1
+  // Pass six bits of each count, since only FSE-mode tables are described and they never hold -1
   always_comb begin
     for (int s = 0; s < 53; s++) begin
       describe_norm[8*s +: 8] = {2'b00, norm_in[describe_kind][8*s +: 6]};
@@ -537,7 +542,7 @@ module zenc_seq_enc
     .chunk_data  (chunk_data),
     .chunk_bits  (chunk_bits),
     .done        (describe_done),
-    .total_bits  (describe_total)
+    .total_bits  ()
   );
 
   always_ff @(posedge clk) begin
@@ -555,7 +560,7 @@ module zenc_seq_enc
     end
   end
 
-  // Packer input: header, description chunks, then sequences
+  // Select the packer input
   logic [80:0] pk_data;
   logic [6:0]  pk_bits;
   logic        pk_last;
@@ -677,7 +682,7 @@ module zenc_seq_enc
     end
   end
 
-  // Sequence control
+  // Step through the section
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= IDLE;
@@ -692,8 +697,10 @@ module zenc_seq_enc
           end
         end
         HEADER: begin
-          if (advance) begin
-            phase <= (count == 10'd0) ? STREAM : DESCRIBE;
+          if (advance && count == 10'd0) begin
+            phase <= STREAM;
+          end else if (advance) begin
+            phase <= DESCRIBE;
           end
         end
         DESCRIBE: begin
