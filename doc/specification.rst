@@ -163,6 +163,16 @@ in ``tb/macros``. They start with unknown contents, because the shipped models O
 the old word. After every release of ``rst_n`` each histogram lane writes zero to its 64 words and
 counting waits for that sweep.
 
+Size
+----
+
+The first synthesis of the whole RTL (run synth-1 in ``runs/``) gave 143,003 cells and 18,237 um2 of
+standard cells, against the plan's 50,000 cells and 9,000 um2. The flops (25,486 with the clock
+gates) match the plan. The logic around the table stores is what exceeds it. ``HUF_LANES`` stays
+at four, because each lane owns one of the four code copies. The planned size is therefore about
+140,000 cells until the shared table builder is in, and the core is sized from the synthesized
+netlist at 52% starting utilization.
+
 Clocks, resets and modes
 ------------------------
 
