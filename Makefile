@@ -6,7 +6,7 @@ SIGNOFF_JOBS ?= 8
 
 include flow/flow.mk
 
-.PHONY: all test ci model_test cases_check bench bench_quick celllist early signoff tables
+.PHONY: all test ci model_test cases_check xcheck bench bench_quick celllist early signoff tables
 
 all: test
 
@@ -28,6 +28,11 @@ model_test:
 cases_check:
 	$(PYTHON) model/gen_cases.py --check
 
+# Four-state reset check, and its failing case
+xcheck:
+	bash scripts/check_xprop.sh
+	bash scripts/check_xprop.sh --self-test
+
 # Testbench through the sign-off command
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out build/signoff/bench
@@ -35,7 +40,7 @@ bench:
 bench_quick:
 	bash tests/run_bench.sh
 
-test: model_test cases_check bench
+test: model_test cases_check xcheck bench
 
 # Flow through placement, held to the floorplan and to the constraints
 early: place

@@ -315,16 +315,22 @@ module zenc_huf_lane (
 
   // Fill the word a halfword at a time
   for (genvar half = 0; half < 8; half++) begin : g_half
-    zenc_clock_gate u_half_gate (
-      .clk       (clk),
-      .enable    (emit && half_index == half),
-      .scan_en   (scan_en),
-      .gated_clk (half_clk[half])
-    );
-
+    logic        half_enable;
+    logic        half_clock;
     logic [15:0] half_word;
 
-    always_ff @(posedge half_clk[half]) begin
+    assign half_enable = emit && half_index == 3'(half);
+
+    zenc_clock_gate u_half_gate (
+      .clk       (clk),
+      .enable    (half_enable),
+      .scan_en   (scan_en),
+      .gated_clk (half_clock)
+    );
+
+    assign half_clk[half] = half_clock;
+
+    always_ff @(posedge half_clock) begin
       half_word <= packed_bits[15:0];
     end
 
