@@ -6,7 +6,7 @@ SIGNOFF_JOBS ?= 8
 
 include flow/flow.mk
 
-.PHONY: all test ci model_test cases_check xcheck bench bench_quick celllist early signoff tables
+.PHONY: all test ci model_test cases_check cell_checks xcheck bench bench_quick celllist early signoff tables
 
 all: test
 
@@ -28,6 +28,10 @@ model_test:
 cases_check:
 	$(PYTHON) model/gen_cases.py --check
 
+# Cell-list script and database check on good and bad inputs
+cell_checks: celllist
+	bash tests/run_cell_checks.sh
+
 # Four-state reset check, and its failing case
 xcheck:
 	bash scripts/check_xprop.sh
@@ -40,7 +44,7 @@ bench:
 bench_quick:
 	bash tests/run_bench.sh
 
-test: model_test cases_check xcheck bench
+test: model_test cases_check cell_checks xcheck bench
 
 # Flow through placement, held to the floorplan and to the constraints
 early: place
