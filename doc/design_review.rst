@@ -8,9 +8,9 @@ specification and the test or run that covers it. Bench runs are named as ``+tes
 ==== ======== ================================================= ================================================= =====================================
 Row  Severity Failing case                                      Fix                                               Covered by
 ==== ======== ================================================= ================================================= =====================================
-R1   serious  Block N+1 counts its codes into the only bank      Two banks of code histograms, chosen by the       ``backtoback`` and ``workload`` runs
-              while N waits for its build, so a code of N can   buffer set.                                       against the model
-              get zero probability.
+R1   serious  Block N+1 counts its codes into the only bank      A working bank and a copy bank: the build of N    ``backtoback`` and ``workload`` runs
+              while N waits for its build, so a code of N can   reads a copy taken when it starts, before N+1     against the model
+              get zero probability.                             may start its intake (row D3).
 R2   serious  A 4,096-byte literal-only block whose Huffman      Huffman modes qualify only 64 bytes below raw,    ``overflow`` run; model cases
               body is 4,093 to 4,095 bytes needs 257 to 260     a stream that outgrows its region falls back to
               words.                                            raw literals, the bound adds region rounding.
@@ -59,4 +59,7 @@ D1   serious  Block N+1 is priced with the repeat Huffman table  The encode stag
 D2   minor    The code copies and the tree description of       The next build waits until the encode stage has   ``workload`` run; cycle model
               block N are overwritten by the build of N+1       loaded them.
               before N is encoded.
+D3   minor    Two banks of code histograms with a bank mux on   One working bank, cleared at every intake start,  ``backtoback``, ``decline`` and
+              the increment and on the 1,210-bit output cost    and a copy loaded when the build starts. The      ``reset_core`` runs
+              about 2,700 cells and 670 ps of slack.            next intake waits for the lane dump anyway.
 ==== ======== ================================================= ================================================= =====================================

@@ -119,7 +119,8 @@ N+1 arrives while block N is built and encoded.
 Stage        Work                                                             Cycles (4 KiB block)
 ============ ================================================================ ===================
 intake       writes the literal and sequence buffers, counts literals in four  1,024 at most rate
-             histogram lanes and codes in flops, sums the bound, sideband
+             histogram lanes and codes in a working bank of flops, sums the
+             bound, sideband (the build takes a copy of the codes at its start)
 build        reads and clears the lanes, builds the Huffman code and the LL,   658 worst case
              OF, ML and weight FSE tables, prices and chooses
 encode       loads the code copies and the tree description, four Huffman     256 + 1,024

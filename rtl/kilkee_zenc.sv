@@ -103,7 +103,6 @@ module kilkee_zenc
   logic         dump_valid;
   logic [5:0]   dump_addr;
   logic [255:0] dump_data;
-  logic         build_bank;
   logic [359:0] ll_hist;
   logic [319:0] of_hist;
   logic [529:0] ml_hist;
@@ -365,7 +364,6 @@ module kilkee_zenc
     .depth_level    (depth_level),
     .last_ratio     (last_ratio),
     .intake_grant   (intake_grant),
-    .intake_buf     (intake_buf),
     .lb_write       (lb_write_in),
     .lb_addr        (lb_addr_in),
     .lb_wdata       (lb_wdata_in),
@@ -385,7 +383,7 @@ module kilkee_zenc
     .dump_valid     (dump_valid),
     .dump_addr      (dump_addr),
     .dump_data      (dump_data),
-    .build_bank     (build_bank),
+    .hist_copy      (build_start),
     .ll_hist        (ll_hist),
     .of_hist        (of_hist),
     .ml_hist        (ml_hist)
@@ -542,8 +540,6 @@ module kilkee_zenc
       end
     end
   end
-
-  assign build_bank = build_busy ? build_set : build_next;
 
   // Build stage
   zenc_cost u_cost (

@@ -25,6 +25,7 @@ module zenc_hist_lane (
   logic        update_hit;
   logic [63:0] read_word;
   logic [63:0] current_word;
+  logic [15:0] bin_count;
   logic [63:0] next_word;
   logic [63:0] written_word;
   logic        written_clk;
@@ -73,13 +74,15 @@ module zenc_hist_lane (
   // Take the word from the bypass on a hit
   assign current_word = update_hit ? written_word : read_word;
 
-  // Increment one bin, or clear the word on a dump
+  // Increment one bin, or clear the word on a dump or a sweep
+  assign bin_count = current_word[16*update_bin +: 16] + 16'd1;
+
   always_comb begin
     for (int bin = 0; bin < 4; bin++) begin
-      if (update_dump) begin
+      if (update_dump || sweeping) begin
         next_word[16*bin +: 16] = 16'd0;
       end else if (update_bin == 2'(bin)) begin
-        next_word[16*bin +: 16] = current_word[16*bin +: 16] + 16'd1;
+        next_word[16*bin +: 16] = bin_count;
       end else begin
         next_word[16*bin +: 16] = current_word[16*bin +: 16];
       end
@@ -103,7 +106,7 @@ module zenc_hist_lane (
   // Select the write: sweep or update
   assign memory_write = sweeping || update_valid;
   assign memory_write_addr = sweeping ? sweep_addr : update_addr;
-  assign memory_write_data = sweeping ? 64'd0 : next_word;
+  assign memory_write_data = next_word;
 
   zenc_sram_1r1w #(.WORDS(64), .WIDTH(64)) u_hist (
     .clk           (clk),

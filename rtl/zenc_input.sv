@@ -28,7 +28,6 @@ module zenc_input
   input  logic [7:0]   last_ratio,
 
   input  logic         intake_grant,
-  input  logic         intake_buf,
 
   output logic         lb_write,
   output logic [7:0]   lb_addr,
@@ -52,7 +51,7 @@ module zenc_input
   input  logic [5:0]   dump_addr,
   output logic [255:0] dump_data,
 
-  input  logic         build_bank,
+  input  logic         hist_copy,
   output logic [359:0] ll_hist,
   output logic [319:0] of_hist,
   output logic [529:0] ml_hist
@@ -127,48 +126,35 @@ module zenc_input
   state_t       state;
   logic         settle;
   logic         block_start;
-  logic         block_bank;
   logic         lit_ended;
   logic         seq_ended;
   logic         lit_open_next;
   logic         seq_open_next;
   logic         drained;
 
-  // Literal port and skid buffer
-  logic [LIT_ENTRY-1:0] lit_port_entry;
-  logic                 lit_port_valid;
-  logic                 lit_port_ready;
-  logic                 lit_port_take;
-  logic [LIT_ENTRY-1:0] lit_skid [2];
-  logic [1:0]           lit_skid_count;
-  logic [1:0]           lit_skid_count_next;
-  logic                 lit_skid_read;
-  logic                 lit_skid_write;
+  // Literal port queue
+  logic                 lit_take;
+  logic [LIT_ENTRY-1:0] lit_queue [2];
+  logic [1:0]           lit_queue_count;
+  logic                 lit_queue_read;
+  logic                 lit_queue_write;
   logic                 lit_head_valid;
   logic [LIT_ENTRY-1:0] lit_head;
   logic                 lit_accept;
   logic                 lit_pop;
-  logic                 lit_push;
   logic                 lit_ready_q;
-  logic                 lit_skid_clk;
 
-  // Sequence port and skid buffer
-  logic [SEQ_ENTRY-1:0] seq_port_entry;
-  logic                 seq_port_valid;
-  logic                 seq_port_ready;
-  logic                 seq_port_take;
-  logic [SEQ_ENTRY-1:0] seq_skid [2];
-  logic [1:0]           seq_skid_count;
-  logic [1:0]           seq_skid_count_next;
-  logic                 seq_skid_read;
-  logic                 seq_skid_write;
+  // Sequence port queue
+  logic                 seq_take;
+  logic [SEQ_ENTRY-1:0] seq_queue [2];
+  logic [1:0]           seq_queue_count;
+  logic                 seq_queue_read;
+  logic                 seq_queue_write;
   logic                 seq_head_valid;
   logic [SEQ_ENTRY-1:0] seq_head;
   logic                 seq_accept;
   logic                 seq_pop;
-  logic                 seq_push;
   logic                 seq_ready_q;
-  logic                 seq_skid_clk;
 
   // Literal distribution
   logic [127:0] dist_word;
@@ -193,10 +179,14 @@ module zenc_input
   // Sequence pairing and code pipeline
   logic [9:0]   seq_count;
   logic         seq_over;
-  logic         seq_clk;
+  logic         s1_load;
+  logic         s1_clk;
+  logic         sb_low_load;
+  logic         sb_low_clk;
   logic         sb_write_q;
   logic [7:0]   sb_addr_q;
-  logic [127:0] sb_word;
+  logic [63:0]  sb_low;
+  logic [63:0]  s1_sequence;
   logic         s1_valid;
   logic [15:0]  s1_literal_length;
   logic [15:0]  s1_match_length;
@@ -211,9 +201,6 @@ module zenc_input
   logic [5:0]   s2_ml_code;
   logic [4:0]   s2_of_code;
   logic [5:0]   s2_extra;
-  logic [15:0]  s2_literal_length;
-  logic [15:0]  s2_match_length;
-  logic         s2_bad;
 
   // Block sums
   logic [14:0]  extra_sum;
@@ -227,19 +214,23 @@ module zenc_input
   logic [16:0]  match_sum_next;
   logic         block_last;
 
-  // Code histogram banks
-  logic [9:0]   ll_bank0 [36];
-  logic [9:0]   ll_bank1 [36];
-  logic [9:0]   ml_bank0 [53];
-  logic [9:0]   ml_bank1 [53];
-  logic [9:0]   of_bank0 [32];
-  logic [9:0]   of_bank1 [32];
-  logic [9:0]   ll_read;
-  logic [9:0]   ml_read;
-  logic [9:0]   of_read;
+  // Code histograms
+  logic [9:0]   ll_working [36];
+  logic [9:0]   ml_working [53];
+  logic [9:0]   of_working [32];
+  logic [9:0]   ll_copy [36];
+  logic [9:0]   ml_copy [53];
+  logic [9:0]   of_copy [32];
+  logic         copy_clk;
+  logic         ll_hit;
+  logic         ml_hit;
+  logic         of_hit;
   logic [9:0]   ll_increment;
   logic [9:0]   ml_increment;
   logic [9:0]   of_increment;
+  logic [9:0]   ll_bin_data;
+  logic [9:0]   ml_bin_data;
+  logic [9:0]   of_bin_data;
   logic         s3_clk;
   logic         s3_valid;
   logic [5:0]   s3_ll_code;
@@ -249,18 +240,6 @@ module zenc_input
   logic [9:0]   s3_ml_read;
   logic [9:0]   s3_of_read;
   logic [5:0]   s3_extra;
-  logic         s3_ll_hit;
-  logic         s3_ml_hit;
-  logic         s3_of_hit;
-  logic [9:0]   ll_written;
-  logic [9:0]   ml_written;
-  logic [9:0]   of_written;
-  logic         bank0_update;
-  logic         bank1_update;
-  logic         bank0_clear;
-  logic         bank1_clear;
-  logic         bank0_clk;
-  logic         bank1_clk;
 
   // Decision
   logic [13:0]  check_bound_size;
@@ -274,130 +253,93 @@ module zenc_input
   logic         blk_done_q;
   logic         mf_valid_q;
 
-  // Capture the literal port
-  always_ff @(posedge clk) begin
-    lit_port_entry <= {lit_last, lit_bytes, lit_data};
-  end
+  // Queue literal words straight from the port
+  // Ready comes from a flop, so a word can still arrive in the cycle after
+  // ready falls; ready rises only when the queue is empty after this cycle.
+  assign lit_take = lit_valid && lit_ready_q;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lit_port_valid <= 1'b0;
-      lit_port_ready <= 1'b0;
-    end else begin
-      lit_port_valid <= lit_valid;
-      lit_port_ready <= lit_ready_q;
+  for (genvar entry = 0; entry < 2; entry++) begin : g_lit_queue
+    logic                 entry_clk;
+    logic [LIT_ENTRY-1:0] entry_data;
+
+    zenc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (lit_take && (lit_queue_write == 1'(entry))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data <= {lit_last, lit_bytes, lit_data};
     end
+
+    assign lit_queue[entry] = entry_data;
   end
 
-  assign lit_port_take = lit_port_valid && lit_port_ready;
-
-  // Hold literal words that are not taken at once
-  assign lit_head_valid = (lit_skid_count != 2'd0) || lit_port_take;
-  assign lit_head = (lit_skid_count != 2'd0) ? lit_skid[lit_skid_read] : lit_port_entry;
+  assign lit_head_valid = lit_queue_count != 2'd0;
+  assign lit_head = lit_queue[lit_queue_read];
   assign lit_pop = lit_head_valid && lit_accept;
-  assign lit_push = lit_port_take && !((lit_skid_count == 2'd0) && lit_pop);
 
-  always_comb begin
-    lit_skid_count_next = lit_skid_count;
-    if (lit_push && !(lit_pop && (lit_skid_count != 2'd0))) begin
-      lit_skid_count_next = lit_skid_count + 2'd1;
-    end else if (!lit_push && lit_pop && (lit_skid_count != 2'd0)) begin
-      lit_skid_count_next = lit_skid_count - 2'd1;
-    end
-  end
-
-  zenc_clock_gate u_lit_skid_gate (
-    .clk       (clk),
-    .enable    (lit_push),
-    .scan_en   (scan_en),
-    .gated_clk (lit_skid_clk)
-  );
-
-  always_ff @(posedge lit_skid_clk) begin
-    lit_skid[lit_skid_write] <= lit_port_entry;
-  end
-
-  // Raise ready only while the skid buffer is empty
-  // Ready comes from a flop and a taken word reaches the skid buffer a cycle
-  // after the port register, so two words can still arrive after ready falls.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      lit_skid_count <= '0;
-      lit_skid_read <= 1'b0;
-      lit_skid_write <= 1'b0;
+      lit_queue_count <= '0;
+      lit_queue_read <= 1'b0;
+      lit_queue_write <= 1'b0;
       lit_ready_q <= 1'b0;
     end else begin
-      lit_skid_count <= lit_skid_count_next;
-      if (lit_pop && (lit_skid_count != 2'd0)) begin
-        lit_skid_read <= !lit_skid_read;
+      lit_queue_count <= lit_queue_count + {1'b0, lit_take} - {1'b0, lit_pop};
+      if (lit_pop) begin
+        lit_queue_read <= !lit_queue_read;
       end
-      if (lit_push) begin
-        lit_skid_write <= !lit_skid_write;
+      if (lit_take) begin
+        lit_queue_write <= !lit_queue_write;
       end
-      lit_ready_q <= (lit_skid_count_next == 2'd0) && lit_open_next && intake_grant;
+      lit_ready_q <= (lit_queue_count == {1'b0, lit_pop}) && lit_open_next && intake_grant;
     end
   end
 
   assign lit_ready = lit_ready_q && rst_n_port;
 
-  // Capture the sequence port
-  always_ff @(posedge clk) begin
-    seq_port_entry <= {seq_last, seq_data};
-  end
+  // Queue sequence words straight from the port
+  assign seq_take = seq_valid && seq_ready_q;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      seq_port_valid <= 1'b0;
-      seq_port_ready <= 1'b0;
-    end else begin
-      seq_port_valid <= seq_valid;
-      seq_port_ready <= seq_ready_q;
+  for (genvar entry = 0; entry < 2; entry++) begin : g_seq_queue
+    logic                 entry_clk;
+    logic [SEQ_ENTRY-1:0] entry_data;
+
+    zenc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (seq_take && (seq_queue_write == 1'(entry))),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_data <= {seq_last, seq_data};
     end
+
+    assign seq_queue[entry] = entry_data;
   end
 
-  assign seq_port_take = seq_port_valid && seq_port_ready;
-
-  // Hold sequence words that are not taken at once
-  assign seq_head_valid = (seq_skid_count != 2'd0) || seq_port_take;
-  assign seq_head = (seq_skid_count != 2'd0) ? seq_skid[seq_skid_read] : seq_port_entry;
+  assign seq_head_valid = seq_queue_count != 2'd0;
+  assign seq_head = seq_queue[seq_queue_read];
   assign seq_pop = seq_head_valid && seq_accept;
-  assign seq_push = seq_port_take && !((seq_skid_count == 2'd0) && seq_pop);
-
-  always_comb begin
-    seq_skid_count_next = seq_skid_count;
-    if (seq_push && !(seq_pop && (seq_skid_count != 2'd0))) begin
-      seq_skid_count_next = seq_skid_count + 2'd1;
-    end else if (!seq_push && seq_pop && (seq_skid_count != 2'd0)) begin
-      seq_skid_count_next = seq_skid_count - 2'd1;
-    end
-  end
-
-  zenc_clock_gate u_seq_skid_gate (
-    .clk       (clk),
-    .enable    (seq_push),
-    .scan_en   (scan_en),
-    .gated_clk (seq_skid_clk)
-  );
-
-  always_ff @(posedge seq_skid_clk) begin
-    seq_skid[seq_skid_write] <= seq_port_entry;
-  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      seq_skid_count <= '0;
-      seq_skid_read <= 1'b0;
-      seq_skid_write <= 1'b0;
+      seq_queue_count <= '0;
+      seq_queue_read <= 1'b0;
+      seq_queue_write <= 1'b0;
       seq_ready_q <= 1'b0;
     end else begin
-      seq_skid_count <= seq_skid_count_next;
-      if (seq_pop && (seq_skid_count != 2'd0)) begin
-        seq_skid_read <= !seq_skid_read;
+      seq_queue_count <= seq_queue_count + {1'b0, seq_take} - {1'b0, seq_pop};
+      if (seq_pop) begin
+        seq_queue_read <= !seq_queue_read;
       end
-      if (seq_push) begin
-        seq_skid_write <= !seq_skid_write;
+      if (seq_take) begin
+        seq_queue_write <= !seq_queue_write;
       end
-      seq_ready_q <= (seq_skid_count_next == 2'd0) && seq_open_next && intake_grant;
+      seq_ready_q <= (seq_queue_count == {1'b0, seq_pop}) && seq_open_next && intake_grant;
     end
   end
 
@@ -411,7 +353,6 @@ module zenc_input
     if (!rst_n) begin
       state <= STATE_IDLE;
       settle <= 1'b0;
-      block_bank <= 1'b0;
       lit_ended <= 1'b0;
       seq_ended <= 1'b0;
     end else begin
@@ -420,7 +361,6 @@ module zenc_input
         STATE_IDLE: begin
           if (block_start) begin
             state <= STATE_ACTIVE;
-            block_bank <= intake_buf;
             lit_ended <= 1'b0;
             seq_ended <= 1'b0;
           end
@@ -552,28 +492,32 @@ module zenc_input
   assign hist_ready = (&lane_ready) && (&lane_idle);
 
   // Pair sequences into buffer words
-  zenc_clock_gate u_seq_gate (
+  // The newest sequence doubles as the high half of the buffer word, so it
+  // is zeroed on the descriptor that closes a block with an odd count.
+  assign s1_load = seq_pop && (seq_head[SEQ_ENTRY-1] || !seq_count[9]);
+  assign sb_low_load = seq_pop && !seq_head[SEQ_ENTRY-1] && !seq_count[9] && !seq_count[0];
+
+  zenc_clock_gate u_s1_gate (
     .clk       (clk),
-    .enable    (seq_pop),
+    .enable    (s1_load),
     .scan_en   (scan_en),
-    .gated_clk (seq_clk)
+    .gated_clk (s1_clk)
   );
 
-  always_ff @(posedge seq_clk) begin
-    if (seq_head[SEQ_ENTRY-1]) begin
-      sb_word[127:64] <= 64'd0;
-      sb_addr_q <= seq_count[8:1];
-    end else if (!seq_count[9]) begin
-      s1_literal_length <= seq_head[15:0];
-      s1_match_length <= seq_head[31:16];
-      s1_offset_value <= seq_head[63:32];
-      sb_addr_q <= seq_count[8:1];
-      if (seq_count[0]) begin
-        sb_word[127:64] <= seq_head[63:0];
-      end else begin
-        sb_word[63:0] <= seq_head[63:0];
-      end
-    end
+  always_ff @(posedge s1_clk) begin
+    s1_sequence <= seq_head[63:0] & {64{!seq_head[SEQ_ENTRY-1]}};
+    sb_addr_q <= seq_count[8:1];
+  end
+
+  zenc_clock_gate u_sb_low_gate (
+    .clk       (clk),
+    .enable    (sb_low_load),
+    .scan_en   (scan_en),
+    .gated_clk (sb_low_clk)
+  );
+
+  always_ff @(posedge sb_low_clk) begin
+    sb_low <= seq_head[63:0];
   end
 
   always_ff @(posedge clk) begin
@@ -603,9 +547,12 @@ module zenc_input
 
   assign sb_write = sb_write_q;
   assign sb_addr = sb_addr_q;
-  assign sb_wdata = sb_word;
+  assign sb_wdata = {s1_sequence, sb_low};
 
   // Find the codes of a sequence
+  assign s1_literal_length = s1_sequence[15:0];
+  assign s1_match_length = s1_sequence[31:16];
+  assign s1_offset_value = s1_sequence[63:32];
   assign s1_ll_code = literal_length_code(s1_literal_length);
   assign s1_ml_code = match_length_code(s1_match_length);
   assign s1_of_code = highbit32(s1_offset_value);
@@ -622,9 +569,6 @@ module zenc_input
     s2_ll_code <= s1_ll_code;
     s2_ml_code <= s1_ml_code;
     s2_of_code <= s1_of_code;
-    s2_literal_length <= s1_literal_length;
-    s2_match_length <= s1_match_length;
-    s2_bad <= s1_bad;
   end
 
   always_ff @(posedge clk) begin
@@ -635,10 +579,34 @@ module zenc_input
     end
   end
 
-  // Sum the bound, the extra bits and the lengths
+  // Sum the lengths and the bad sequences
+  assign literal_sum_next = {4'd0, literal_sum} + {1'b0, s1_literal_length};
+  assign match_sum_next = {4'd0, match_sum} + {1'b0, s1_match_length};
+
+  always_ff @(posedge clk) begin
+    if (block_start) begin
+      literal_sum <= '0;
+      literal_sum_over <= 1'b0;
+      match_sum <= '0;
+      match_sum_over <= 1'b0;
+      seq_bad <= 1'b0;
+    end else if (s1_valid) begin
+      literal_sum <= literal_sum_next[12:0];
+      match_sum <= match_sum_next[12:0];
+      if (literal_sum_next[16:13] != 4'd0) begin
+        literal_sum_over <= 1'b1;
+      end
+      if (match_sum_next[16:13] != 4'd0) begin
+        match_sum_over <= 1'b1;
+      end
+      if (s1_bad) begin
+        seq_bad <= 1'b1;
+      end
+    end
+  end
+
+  // Sum the bound and the extra bits
   assign s2_extra = {1'b0, ll_extra_bits(s2_ll_code)} + {1'b0, ml_extra_bits(s2_ml_code)} + {1'b0, s2_of_code};
-  assign literal_sum_next = {4'd0, literal_sum} + {1'b0, s2_literal_length};
-  assign match_sum_next = {4'd0, match_sum} + {1'b0, s2_match_length};
 
   always_ff @(posedge clk) begin
     if (block_start) begin
@@ -650,61 +618,28 @@ module zenc_input
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (block_start) begin
-      literal_sum <= '0;
-      literal_sum_over <= 1'b0;
-      match_sum <= '0;
-      match_sum_over <= 1'b0;
-      seq_bad <= 1'b0;
-    end else if (s2_valid) begin
-      literal_sum <= literal_sum_next[12:0];
-      match_sum <= match_sum_next[12:0];
-      if (literal_sum_next[16:13] != 4'd0) begin
-        literal_sum_over <= 1'b1;
-      end
-      if (match_sum_next[16:13] != 4'd0) begin
-        match_sum_over <= 1'b1;
-      end
-      if (s2_bad) begin
-        seq_bad <= 1'b1;
-      end
-    end
-  end
-
   // Read the bins of the three codes
-  assign ll_read = block_bank ? ll_bank1[s2_ll_code] : ll_bank0[s2_ll_code];
-  assign ml_read = block_bank ? ml_bank1[s2_ml_code] : ml_bank0[s2_ml_code];
-  assign of_read = block_bank ? of_bank1[s2_of_code] : of_bank0[s2_of_code];
+  // A read of the bin that the previous sequence writes in the same cycle
+  // misses that count, so a hit takes the written value instead.
+  assign ll_hit = s3_valid && (s3_ll_code == s2_ll_code);
+  assign ml_hit = s3_valid && (s3_ml_code == s2_ml_code);
+  assign of_hit = s3_valid && (s3_of_code == s2_of_code);
 
   zenc_clock_gate u_s3_gate (
     .clk       (clk),
-    .enable    (s2_valid || s3_valid),
+    .enable    (s2_valid),
     .scan_en   (scan_en),
     .gated_clk (s3_clk)
   );
 
-  // Register each read for the increment in the next cycle
-  // A read of the bin that the previous sequence writes in the same cycle misses
-  // that count, so a hit takes the written value instead.
   always_ff @(posedge s3_clk) begin
-    if (s2_valid) begin
-      s3_ll_code <= s2_ll_code;
-      s3_ml_code <= s2_ml_code;
-      s3_of_code <= s2_of_code;
-      s3_ll_read <= ll_read;
-      s3_ml_read <= ml_read;
-      s3_of_read <= of_read;
-      s3_extra <= s2_extra;
-      s3_ll_hit <= s3_valid && (s3_ll_code == s2_ll_code);
-      s3_ml_hit <= s3_valid && (s3_ml_code == s2_ml_code);
-      s3_of_hit <= s3_valid && (s3_of_code == s2_of_code);
-    end
-    if (s3_valid) begin
-      ll_written <= ll_increment;
-      ml_written <= ml_increment;
-      of_written <= of_increment;
-    end
+    s3_ll_code <= s2_ll_code;
+    s3_ml_code <= s2_ml_code;
+    s3_of_code <= s2_of_code;
+    s3_ll_read <= ll_hit ? ll_increment : ll_working[s2_ll_code];
+    s3_ml_read <= ml_hit ? ml_increment : ml_working[s2_ml_code];
+    s3_of_read <= of_hit ? of_increment : of_working[s2_of_code];
+    s3_extra <= s2_extra;
   end
 
   always_ff @(posedge clk) begin
@@ -715,89 +650,103 @@ module zenc_input
     end
   end
 
-  // Count the codes in the block's bank
-  assign ll_increment = (s3_ll_hit ? ll_written : s3_ll_read) + 10'd1;
-  assign ml_increment = (s3_ml_hit ? ml_written : s3_ml_read) + 10'd1;
-  assign of_increment = (s3_of_hit ? of_written : s3_of_read) + 10'd1;
+  // Count the codes in the working bins
+  // Every bin has its own clock gate, so a bin's flops take the shared
+  // increment, or zero when an intake starts, without a hold multiplexer.
+  assign ll_increment = s3_ll_read + 10'd1;
+  assign ml_increment = s3_ml_read + 10'd1;
+  assign of_increment = s3_of_read + 10'd1;
+  assign ll_bin_data = ll_increment & {10{!block_start}};
+  assign ml_bin_data = ml_increment & {10{!block_start}};
+  assign of_bin_data = of_increment & {10{!block_start}};
 
-  assign bank0_clear = block_start && !intake_buf;
-  assign bank1_clear = block_start && intake_buf;
-  assign bank0_update = s3_valid && !block_bank;
-  assign bank1_update = s3_valid && block_bank;
+  for (genvar symbol = 0; symbol < 36; symbol++) begin : g_ll_bin
+    logic       bin_clk;
+    logic [9:0] bin_count;
 
-  zenc_clock_gate u_bank0_gate (
+    zenc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (block_start || (s3_valid && (s3_ll_code == 6'(symbol)))),
+      .scan_en   (scan_en),
+      .gated_clk (bin_clk)
+    );
+
+    always_ff @(posedge bin_clk) begin
+      bin_count <= ll_bin_data;
+    end
+
+    assign ll_working[symbol] = bin_count;
+  end
+
+  for (genvar symbol = 0; symbol < 53; symbol++) begin : g_ml_bin
+    logic       bin_clk;
+    logic [9:0] bin_count;
+
+    zenc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (block_start || (s3_valid && (s3_ml_code == 6'(symbol)))),
+      .scan_en   (scan_en),
+      .gated_clk (bin_clk)
+    );
+
+    always_ff @(posedge bin_clk) begin
+      bin_count <= ml_bin_data;
+    end
+
+    assign ml_working[symbol] = bin_count;
+  end
+
+  for (genvar symbol = 0; symbol < 32; symbol++) begin : g_of_bin
+    logic       bin_clk;
+    logic [9:0] bin_count;
+
+    zenc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (block_start || (s3_valid && (s3_of_code == 5'(symbol)))),
+      .scan_en   (scan_en),
+      .gated_clk (bin_clk)
+    );
+
+    always_ff @(posedge bin_clk) begin
+      bin_count <= of_bin_data;
+    end
+
+    assign of_working[symbol] = bin_count;
+  end
+
+  // Copy the bins for the build
+  // The top pulses hist_copy as the block's build starts. The next intake
+  // waits until the build has read the lanes, so the working bins still
+  // hold exactly this block's counts.
+  zenc_clock_gate u_copy_gate (
     .clk       (clk),
-    .enable    (bank0_clear || bank0_update),
+    .enable    (hist_copy),
     .scan_en   (scan_en),
-    .gated_clk (bank0_clk)
+    .gated_clk (copy_clk)
   );
 
-  zenc_clock_gate u_bank1_gate (
-    .clk       (clk),
-    .enable    (bank1_clear || bank1_update),
-    .scan_en   (scan_en),
-    .gated_clk (bank1_clk)
-  );
-
-  always_ff @(posedge bank0_clk) begin
+  always_ff @(posedge copy_clk) begin
     for (int symbol = 0; symbol < 36; symbol++) begin
-      if (bank0_clear) begin
-        ll_bank0[symbol] <= '0;
-      end else if (bank0_update && (s3_ll_code == 6'(symbol))) begin
-        ll_bank0[symbol] <= ll_increment;
-      end
+      ll_copy[symbol] <= ll_working[symbol];
     end
     for (int symbol = 0; symbol < 53; symbol++) begin
-      if (bank0_clear) begin
-        ml_bank0[symbol] <= '0;
-      end else if (bank0_update && (s3_ml_code == 6'(symbol))) begin
-        ml_bank0[symbol] <= ml_increment;
-      end
+      ml_copy[symbol] <= ml_working[symbol];
     end
     for (int symbol = 0; symbol < 32; symbol++) begin
-      if (bank0_clear) begin
-        of_bank0[symbol] <= '0;
-      end else if (bank0_update && (s3_of_code == 5'(symbol))) begin
-        of_bank0[symbol] <= of_increment;
-      end
+      of_copy[symbol] <= of_working[symbol];
     end
   end
 
-  always_ff @(posedge bank1_clk) begin
-    for (int symbol = 0; symbol < 36; symbol++) begin
-      if (bank1_clear) begin
-        ll_bank1[symbol] <= '0;
-      end else if (bank1_update && (s3_ll_code == 6'(symbol))) begin
-        ll_bank1[symbol] <= ll_increment;
-      end
-    end
-    for (int symbol = 0; symbol < 53; symbol++) begin
-      if (bank1_clear) begin
-        ml_bank1[symbol] <= '0;
-      end else if (bank1_update && (s3_ml_code == 6'(symbol))) begin
-        ml_bank1[symbol] <= ml_increment;
-      end
-    end
-    for (int symbol = 0; symbol < 32; symbol++) begin
-      if (bank1_clear) begin
-        of_bank1[symbol] <= '0;
-      end else if (bank1_update && (s3_of_code == 5'(symbol))) begin
-        of_bank1[symbol] <= of_increment;
-      end
-    end
-  end
-
-  // Present the bank that the build asks for
   for (genvar symbol = 0; symbol < 36; symbol++) begin : g_ll_hist
-    assign ll_hist[10*symbol +: 10] = build_bank ? ll_bank1[symbol] : ll_bank0[symbol];
+    assign ll_hist[10*symbol +: 10] = ll_copy[symbol];
   end
 
   for (genvar symbol = 0; symbol < 53; symbol++) begin : g_ml_hist
-    assign ml_hist[10*symbol +: 10] = build_bank ? ml_bank1[symbol] : ml_bank0[symbol];
+    assign ml_hist[10*symbol +: 10] = ml_copy[symbol];
   end
 
   for (genvar symbol = 0; symbol < 32; symbol++) begin : g_of_hist
-    assign of_hist[10*symbol +: 10] = build_bank ? of_bank1[symbol] : of_bank0[symbol];
+    assign of_hist[10*symbol +: 10] = of_copy[symbol];
   end
 
   // Check the block
