@@ -28,6 +28,10 @@ def fse_table_cycles(symbols):
     return DIVIDE + symbols + 2 + TABLE_SPREAD + TABLE_STATES + 2
 
 
+# One engine builds the LL, OF and ML tables in turn, in a fixed time
+SEQUENCE_TABLES = 568
+
+
 def build_cycles(literals, sequences):
     """Build stage of one block: the Huffman path and the three sequence tables run side by side"""
     huffman = LANE_READ + FILL
@@ -39,9 +43,7 @@ def build_cycles(literals, sequences):
         weights = zm.huf_weights(lengths)
         huffman += 2 + fse_table_cycles(zm.SYMBOLS["hw"]) + 13
         huffman += (len(weights) + WEIGHT_STREAM_RATE - 1) // WEIGHT_STREAM_RATE + 2
-    tables = 0
-    if sequences:
-        tables = max(fse_table_cycles(zm.SYMBOLS[kind]) for kind in ("ll", "of", "ml"))
+    tables = SEQUENCE_TABLES if sequences else 0
     return max(huffman, tables) + DECIDE + RATIO_DIVIDE
 
 

@@ -124,14 +124,15 @@ module zenc_cost (
   logic        has_sequences;
 
   // Builder hand-shake
-  logic       fse_start;
-  logic [2:0] fse_done;
-  logic [2:0] fse_seen;
-  logic       huf_seen;
-  logic [1:0] fse_mode [3];
-  logic [19:0] fse_cost16 [3];
-  logic [1:0] fse_table_sel [3];
-  logic [5:0] fse_rle_symbol [3];
+  logic          fse_start;
+  logic [1209:0] fse_counts;
+  logic          fse_done;
+  logic          fse_seen;
+  logic          huf_seen;
+  logic [1:0]    fse_mode [3];
+  logic [19:0]   fse_cost16 [3];
+  logic [1:0]    fse_table_sel [3];
+  logic [5:0]    fse_rle_symbol [3];
 
   // Literal prices
   logic        price_clk;
@@ -189,7 +190,7 @@ module zenc_cost (
           state <= STATE_WAIT;
         end
         STATE_WAIT: begin
-          if (huf_seen && fse_seen == 3'b111)
+          if (huf_seen && fse_seen)
             state <= STATE_PRICE;
         end
         STATE_PRICE: begin
@@ -257,82 +258,73 @@ module zenc_cost (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       huf_seen <= 1'b0;
-      fse_seen <= 3'b000;
+      fse_seen <= 1'b0;
     end else if (state == STATE_LAUNCH) begin
       huf_seen <= 1'b0;
-      fse_seen <= {3{!has_sequences}};
+      fse_seen <= !has_sequences;
     end else if (state == STATE_WAIT) begin
       huf_seen <= huf_seen || huf_done;
-      fse_seen <= fse_seen | fse_done;
+      fse_seen <= fse_seen || fse_done;
     end
   end
 
-  // Sequence tables
-  zenc_fse_build #(.KIND(0)) u_fse_ll (
+  // Sequence tables, built one after another by one engine
+  logic [5:0]    fse_mode_flat;
+  logic [59:0]   fse_cost_flat;
+  logic [5:0]    fse_table_sel_flat;
+  logic [17:0]   fse_rle_symbol_flat;
+  logic [5:0]    fse_read_sel;
+  logic [8:0]    fse_table_log;
+  logic [967:0]  fse_norm_flat;
+  logic [846:0]  fse_cumul_flat;
+  logic [1343:0] fse_state_flat;
+
+  zenc_fse_build #(
+    .KIND   (0),
+    .TABLES (3)
+  ) u_fse (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .start         (fse_start),
-    .counts        (ll_hist),
+    .counts        (fse_counts),
     .total         (seq_count),
     .fse_enable    (cfg_fse_enable),
     .repeat_enable (cfg_seq_repeat_enable),
     .prev_clear    (huf_prev_clear),
-    .done          (fse_done[0]),
-    .mode          (fse_mode[0]),
-    .cost16        (fse_cost16[0]),
-    .table_sel     (fse_table_sel[0]),
-    .rle_symbol    (fse_rle_symbol[0]),
-    .read_sel      (ll_read_sel),
-    .table_log     (ll_table_log),
-    .norm_flat     (ll_norm_flat),
-    .cumul_flat    (ll_cumul_flat),
-    .state_flat    (ll_state_flat)
+    .done          (fse_done),
+    .mode          (fse_mode_flat),
+    .cost16        (fse_cost_flat),
+    .table_sel     (fse_table_sel_flat),
+    .rle_symbol    (fse_rle_symbol_flat),
+    .read_sel      (fse_read_sel),
+    .table_log     (fse_table_log),
+    .norm_flat     (fse_norm_flat),
+    .cumul_flat    (fse_cumul_flat),
+    .state_flat    (fse_state_flat)
   );
 
-  zenc_fse_build #(.KIND(1)) u_fse_of (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .start         (fse_start),
-    .counts        (of_hist),
-    .total         (seq_count),
-    .fse_enable    (cfg_fse_enable),
-    .repeat_enable (cfg_seq_repeat_enable),
-    .prev_clear    (huf_prev_clear),
-    .done          (fse_done[1]),
-    .mode          (fse_mode[1]),
-    .cost16        (fse_cost16[1]),
-    .table_sel     (fse_table_sel[1]),
-    .rle_symbol    (fse_rle_symbol[1]),
-    .read_sel      (of_read_sel),
-    .table_log     (of_table_log),
-    .norm_flat     (of_norm_flat),
-    .cumul_flat    (of_cumul_flat),
-    .state_flat    (of_state_flat)
-  );
+  assign fse_counts = {ml_hist, of_hist, ll_hist};
+  assign fse_read_sel = {ml_read_sel, of_read_sel, ll_read_sel};
+  assign ll_table_log = fse_table_log[2:0];
+  assign of_table_log = fse_table_log[5:3];
+  assign ml_table_log = fse_table_log[8:6];
+  assign ll_norm_flat = fse_norm_flat[287:0];
+  assign of_norm_flat = fse_norm_flat[543:288];
+  assign ml_norm_flat = fse_norm_flat[967:544];
+  assign ll_cumul_flat = fse_cumul_flat[251:0];
+  assign of_cumul_flat = fse_cumul_flat[475:252];
+  assign ml_cumul_flat = fse_cumul_flat[846:476];
+  assign ll_state_flat = fse_state_flat[447:0];
+  assign of_state_flat = fse_state_flat[895:448];
+  assign ml_state_flat = fse_state_flat[1343:896];
 
-  zenc_fse_build #(.KIND(2)) u_fse_ml (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .start         (fse_start),
-    .counts        (ml_hist),
-    .total         (seq_count),
-    .fse_enable    (cfg_fse_enable),
-    .repeat_enable (cfg_seq_repeat_enable),
-    .prev_clear    (huf_prev_clear),
-    .done          (fse_done[2]),
-    .mode          (fse_mode[2]),
-    .cost16        (fse_cost16[2]),
-    .table_sel     (fse_table_sel[2]),
-    .rle_symbol    (fse_rle_symbol[2]),
-    .read_sel      (ml_read_sel),
-    .table_log     (ml_table_log),
-    .norm_flat     (ml_norm_flat),
-    .cumul_flat    (ml_cumul_flat),
-    .state_flat    (ml_state_flat)
-  );
+  for (genvar t = 0; t < 3; t++) begin : g_fse_result
+    assign fse_mode[t] = fse_mode_flat[2*t +: 2];
+    assign fse_cost16[t] = fse_cost_flat[20*t +: 20];
+    assign fse_table_sel[t] = fse_table_sel_flat[2*t +: 2];
+    assign fse_rle_symbol[t] = fse_rle_symbol_flat[6*t +: 6];
+  end
 
   // Price the literal modes and sum the table costs
   zenc_clock_gate u_price_gate (

@@ -3,16 +3,16 @@
 module zenc_fse_ncount #(
   parameter int NSYM = 53
 ) (
-  input  logic              clk,
-  input  logic              rst_n,
-  input  logic              start,
-  input  logic [NSYM*8-1:0] norm_flat,
-  output logic              chunk_valid,
-  input  logic              chunk_ready,
-  output logic [15:0]       chunk_data,
-  output logic [4:0]        chunk_bits,
-  output logic              done,
-  output logic [9:0]        total_bits
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        start,
+  output logic [5:0]  count_symbol,
+  input  logic [7:0]  count_value,
+  output logic        chunk_valid,
+  input  logic        chunk_ready,
+  output logic [15:0] chunk_data,
+  output logic [4:0]  chunk_bits,
+  output logic        done
 );
 
   typedef enum logic [1:0] {
@@ -38,12 +38,11 @@ module zenc_fse_ncount #(
   assign advance = !chunk_valid || chunk_ready;
   assign last_symbol = symbol == 6'(NSYM - 1);
 
-  // Fetch the next count
-  logic [5:0]        next_symbol;
-  logic signed [7:0] next_count;
+  // Fetch the next count through the lookup port
+  logic [5:0] next_symbol;
 
   assign next_symbol = symbol + 6'd1;
-  assign next_count = norm_flat[8*next_symbol +: 8];
+  assign count_symbol = (phase == IDLE) ? 6'd0 : next_symbol;
 
   // Encode the current count
   // Compare the value, not the offset value, with the largest, since an offset value is never below it.
@@ -103,27 +102,28 @@ module zenc_fse_ncount #(
   end
 
   // Pad to a byte once every chunk is counted
+  logic [2:0] fill_bits;
   logic [2:0] pad_bits;
 
-  assign pad_bits = 3'd0 - total_bits[2:0];
+  assign pad_bits = 3'd0 - fill_bits;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       phase <= IDLE;
       chunk_valid <= 1'b0;
       done <= 1'b0;
-      total_bits <= '0;
+      fill_bits <= '0;
     end else begin
       done <= 1'b0;
       if (chunk_valid && chunk_ready) begin
         chunk_valid <= 1'b0;
-        total_bits <= total_bits + 10'(chunk_bits);
+        fill_bits <= fill_bits + chunk_bits[2:0];
       end
       case (phase)
         IDLE: begin
           if (start) begin
             phase <= RUN;
-            total_bits <= '0;
+            fill_bits <= '0;
           end
         end
         RUN: begin
@@ -154,7 +154,7 @@ module zenc_fse_ncount #(
   always_ff @(posedge clk) begin
     if (phase == IDLE) begin
       symbol <= '0;
-      count <= norm_flat[7:0];
+      count <= count_value;
       remaining <= 7'd65;
       threshold <= 7'd64;
       largest <= 8'd62;
@@ -164,7 +164,7 @@ module zenc_fse_ncount #(
       zero_run <= '0;
     end else if (phase == RUN && advance) begin
       symbol <= next_symbol;
-      count <= next_count;
+      count <= count_value;
       if (in_run) begin
         zero_run <= (zero_run == 2'd2) ? 2'd0 : zero_run + 2'd1;
       end else begin

@@ -584,20 +584,21 @@ module zenc_huf_build (
   logic [15:0] header_data;
   logic [4:0]  header_bits;
   logic        header_done;
+  logic [5:0]  header_symbol;
 
   zenc_fse_ncount #(
     .NSYM (12)
   ) u_weight_header (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .start       (header_start),
-    .norm_flat   (table_norm),
-    .chunk_valid (header_valid),
-    .chunk_ready (1'b1),
-    .chunk_data  (header_data),
-    .chunk_bits  (header_bits),
-    .done        (header_done),
-    .total_bits  ()
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .start        (header_start),
+    .count_symbol (header_symbol),
+    .count_value  (table_norm[8*header_symbol +: 8]),
+    .chunk_valid  (header_valid),
+    .chunk_ready  (1'b1),
+    .chunk_data   (header_data),
+    .chunk_bits   (header_bits),
+    .done         (header_done)
   );
 
   // Walk the length pairs downward: first to the pair of the last weight, then through the stream

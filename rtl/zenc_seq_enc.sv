@@ -351,6 +351,18 @@ module zenc_seq_enc
     c_offset <= d_sequence[62:32];
   end
 
+  // Look up the norms: the codes while streaming, the described symbol before
+  logic [5:0] describe_symbol;
+  logic [5:0] lookup_index [3];
+  logic [7:0] lookup_norm [3];
+
+  always_comb begin
+    for (int t = 0; t < 3; t++) begin
+      lookup_index[t] = (phase == STREAM) ? c_code[t] : describe_symbol;
+      lookup_norm[t] = norm_in[t][8*lookup_index[t] +: 8];
+    end
+  end
+
   // Mask extra bits, fetch table entries
   logic        x_first;
   logic        x_flush;
@@ -378,7 +390,7 @@ module zenc_seq_enc
     x_match <= c_match & 16'(low_mask(c_match_bits));
     x_offset <= c_offset & 31'(low_mask(c_code[OF][4:0]));
     for (int t = 0; t < 3; t++) begin
-      x_norm[t] <= norm_in[t][8*c_code[t] +: 8];
+      x_norm[t] <= lookup_norm[t];
       x_cumul[t] <= cumul_in[t][7*c_code[t] +: 7];
     end
   end
@@ -419,7 +431,7 @@ module zenc_seq_enc
     t_extra_bits <= 6'(x_literal_bits) + 6'(x_match_bits) + 6'(x_offset_bits);
   end
 
-  // Step the state loop: read both candidates, let the compare pick.
+  // Step the state loop: form both candidate indices, let the compare pick one for the table read.
   // Take the upper candidate outright on the first step, so an unknown state after reset never selects.
   logic [6:0] state [3];
   logic [6:0] state_next [3];
@@ -431,13 +443,15 @@ module zenc_seq_enc
       logic [5:0] lower;
       logic [5:0] upper_index;
       logic [5:0] lower_index;
+      logic [5:0] state_index;
       logic       take_upper;
       upper = 6'(state[t] >> t_shift[t]);
       lower = 6'(state[t] >> t_lower_shift[t]);
       upper_index = upper + t_delta[t];
       lower_index = lower + t_delta[t];
       take_upper = t_first || {1'b0, state[t]} >= t_least[t];
-      state_next[t] = take_upper ? state_in[t][7*upper_index +: 7] : state_in[t][7*lower_index +: 7];
+      state_index = take_upper ? upper_index : lower_index;
+      state_next[t] = state_in[t][7*state_index +: 7];
       state_bits[t] = take_upper ? t_shift[t] : t_lower_shift[t];
     end
   end
@@ -510,7 +524,7 @@ module zenc_seq_enc
   logic            describe_start;
   logic            describe_next;
   logic            describe_byte;
-  logic [53*8-1:0] describe_norm;
+  logic [7:0]      describe_count;
   logic            chunk_valid;
   logic            chunk_ready;
   logic [15:0]     chunk_data;
@@ -526,23 +540,19 @@ module zenc_seq_enc
   assign chunk_ready = describe_busy && advance;
 
   // Pass six bits of each count, since only FSE-mode tables are described and they never hold -1
-  always_comb begin
-    for (int s = 0; s < 53; s++) begin
-      describe_norm[8*s +: 8] = {2'b00, norm_in[describe_kind][8*s +: 6]};
-    end
-  end
+  assign describe_count = {2'b00, lookup_norm[describe_kind][5:0]};
 
   zenc_fse_ncount #(.NSYM(53)) u_ncount (
-    .clk         (clk),
-    .rst_n       (rst_n),
-    .start       (describe_start),
-    .norm_flat   (describe_norm),
-    .chunk_valid (chunk_valid),
-    .chunk_ready (chunk_ready),
-    .chunk_data  (chunk_data),
-    .chunk_bits  (chunk_bits),
-    .done        (describe_done),
-    .total_bits  ()
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .start        (describe_start),
+    .count_symbol (describe_symbol),
+    .count_value  (describe_count),
+    .chunk_valid  (chunk_valid),
+    .chunk_ready  (chunk_ready),
+    .chunk_data   (chunk_data),
+    .chunk_bits   (chunk_bits),
+    .done         (describe_done)
   );
 
   always_ff @(posedge clk) begin
