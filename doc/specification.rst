@@ -129,7 +129,8 @@ drain        header from flops, then the regions through a 16-byte aligner    up
 ============ ================================================================ ===================
 
 The build budget is 1,000 cycles. The cycle model (``model/zenc_cycles.py``) gives 658 cycles in the
-worst case. Four histogram lanes accept one literal word every four cycles, so a 4 KiB block takes
+worst case, and the RTL takes 646. One engine builds the three sequence tables in turn in 568
+cycles, beside the Huffman path. Four histogram lanes accept one literal word every four cycles, so a 4 KiB block takes
 1,024 cycles of intake. The required interval is 1,024 + 4,096 / ``HUF_LANES`` cycles per 4 KiB
 block, 2,048 at four lanes. The cycle model gives 1,459 cycles for literal-only 4 KiB blocks from a
 full-rate source and 1,883 cycles when each block takes 1,816 cycles to deliver. That delivery
@@ -167,12 +168,13 @@ counting waits for that sweep.
 Size
 ----
 
-The first synthesis of the whole RTL (run synth-1 in ``runs/``) gave 143,003 cells and 18,237 um2 of
-standard cells, against the plan's 50,000 cells and 9,000 um2. The flops (25,486 with the clock
-gates) match the plan. The logic around the table stores is what exceeds it. ``HUF_LANES`` stays
-at four, because each lane owns one of the four code copies. The planned size is therefore about
-140,000 cells until the shared table builder is in, and the core is sized from the synthesized
-netlist at 52% starting utilization.
+The first synthesis of the whole RTL (run synth-01 in ``runs/``) gave 143,003 cells and 18,237 um2
+of standard cells, against the plan's 50,000 cells and 9,000 um2. The flops (25,486 with the clock
+gates) matched the plan, and the logic around the table stores exceeded it. One shared engine for
+the LL, OF and ML tables and a single working bank of code histograms then took the design to
+109,444 cells and 14,535 um2 (run synth-02) with the same output bytes. ``HUF_LANES`` stays at four,
+because each lane owns one of the four code copies. The planned size is therefore about 110,000
+cells, and the core is sized from the synthesized netlist at 52% starting utilization.
 
 Clocks, resets and modes
 ------------------------

@@ -1,2 +1,5 @@
-run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_area_um2,cells,notes
-synth-1,f89b206,synthesis,,,,,,18237,143003,first synthesis of the whole RTL at full size; 25383 flops and 103 clock gates; 24933 buffers and inverters; 15602 SLVT cells (10.9%)
+run,commit-or-note,stage,wns_ps,tns_ps,hold_ps,overflow,drc,std_area_um2,cells,notes
+synth-01,working tree after 4f4672f,synth,,,,,,18214,142496,first synthesis of the full RTL; 25379 flops and 103 clock gates; core sized to 282.6 x 201.7 um
+floorplan-01,working tree after f89b206,floorplan,-2008,-2630422,,,,18214,142496,floorplan repair_timing stopped at iteration 1490 with 1334 failing endpoints; REMOVE_ABC_BUFFERS set instead
+floorplan-02,working tree after f89b206,floorplan,,,,,,,130994,power grid stopped: no room for an M9 pair over a code copy; strap offset now searched; 143003 cells less 12009 removed buffers
+synth-02,9ef504c,synth,,,,,,14535,109444,shared LL/OF/ML table engine and the input unit's working bank; 23854 flops and clock gates; 21873 buffers and inverters; 12132 SLVT cells (11.1%)

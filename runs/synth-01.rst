@@ -1,12 +1,12 @@
-synth-1: first synthesis of the whole RTL
-=========================================
+synth-01: first synthesis of the whole RTL
+==========================================
 
 The run synthesized the complete RTL at commit f89b206 with the flow's settings (``make synth``,
 ASAP7 LVT, RVT and SLVT with the approved cell list, slow corner, ``-noabc`` front end and no adder
 map). It gave 143,003 cells and 27,599 um2, of which the 13 macros are 9,362 um2.
 
 =============================== ============ ============
-Figure                          Plan         synth-1
+Figure                          Plan         synth-01
 =============================== ============ ============
 Cells                           about 50,000 143,003
 Flops and clock gates           about 23,000 25,486
