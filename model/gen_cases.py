@@ -8,7 +8,16 @@ import sys
 import tempfile
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import zenc_cycles as zc
 import zenc_model as zm
+
+# Reference prefix of the long-offset frame: offset codes up to 26 with a 128 MiB window, the largest
+# that zstd -d takes without --memory
+REFERENCE_SIZE = 1 << 26
+REFERENCE_CODES = 26
+
+# Huffman lanes that the throughput bounds assume, checked by the bench against the package
+LANES = 4
 
 WORDS = ("the of and to in is was for that with block table state offset literal match "
          "length stream buffer encoder decoder symbol weight code frame header window").split()
@@ -31,8 +40,38 @@ def binary_source(rng, size):
     return bytes(rng.getrandbits(8) for _ in range(size))
 
 
-def parse(history, start, end, rng, min_match=4, max_sequences=zm.MAX_SEQUENCES):
-    """Greedy match finder over the frame history; offsets go out as offset values above 3"""
+FRAME_REPEATS = (1, 4, 8)
+
+
+def resolve_offset(repeats, literal_length, offset_value):
+    """Offset of one sequence and the repeat offsets after it, as a Zstandard decoder resolves them"""
+    if offset_value > 3:
+        offset = offset_value - 3
+        return offset, (offset, repeats[0], repeats[1])
+    index = offset_value - 1 + (1 if literal_length == 0 else 0)
+    if index == 0:
+        return repeats[0], tuple(repeats)
+    offset = repeats[0] - 1 if index == 3 else repeats[index]
+    if index == 1:
+        return offset, (offset, repeats[0], repeats[2])
+    return offset, (offset, repeats[0], repeats[1])
+
+
+def offset_value_for(repeats, literal_length, offset):
+    """Offset value that the match finder sends for an offset, using a repeat offset when one fits"""
+    if literal_length:
+        choices = [repeats[0], repeats[1], repeats[2]]
+    else:
+        choices = [repeats[1], repeats[2], repeats[0] - 1]
+    for index, choice in enumerate(choices):
+        if choice == offset:
+            return index + 1
+    return offset + 3
+
+
+def parse(history, start, end, rng, min_match=4, max_sequences=zm.MAX_SEQUENCES, repeats=None):
+    """Greedy match finder over the frame history; offsets go out as offset values above 3, or as
+    repeat offsets when the frame's repeat offsets are given"""
     table = {}
     for position in range(max(0, start - 65536), start - 3):
         table[bytes(history[position:position + 4])] = position
@@ -44,13 +83,22 @@ def parse(history, start, end, rng, min_match=4, max_sequences=zm.MAX_SEQUENCES)
         key = bytes(history[position:position + 4])
         candidate = table.get(key)
         table[key] = position
+        if repeats is not None and position - repeats[0] >= 0 and \
+                bytes(history[position - repeats[0]:position - repeats[0] + 4]) == key:
+            candidate = position - repeats[0]
         if candidate is not None and len(sequences) < max_sequences:
             length = 4
             while position + length < end and history[candidate + length] == history[position + length]:
                 length += 1
             if length >= min_match:
                 literals += history[anchor:position]
-                sequences.append((position - anchor, length, position - candidate + 3))
+                offset = position - candidate
+                if repeats is None:
+                    value = offset + 3
+                else:
+                    value = offset_value_for(repeats, position - anchor, offset)
+                    _, repeats = resolve_offset(repeats, position - anchor, value)
+                sequences.append((position - anchor, length, value))
                 for inner in range(position + 1, min(position + length, end - 3)):
                     table[bytes(history[inner:inner + 4])] = inner
                 position += length
@@ -78,19 +126,24 @@ def blocks_from_source(rng, source, block_size=4096, last_at_end=True, allow_mat
     return blocks
 
 
-def rebuild(blocks):
-    """Source bytes that the blocks describe, offsets as offset values above 3"""
-    out = bytearray()
+def rebuild(blocks, prefix=b""):
+    """Source bytes that the blocks of one frame describe, after its reference prefix"""
+    out = bytearray(prefix)
+    repeats = FRAME_REPEATS
     for literals, sequences, *_ in blocks:
         cursor = 0
         for literal_length, match_length, offset_value in sequences:
             out += literals[cursor:cursor + literal_length]
             cursor += literal_length
-            offset = offset_value - 3
+            offset, repeats = resolve_offset(repeats, literal_length, offset_value)
             for _ in range(match_length):
                 out.append(out[-offset])
         out += literals[cursor:]
-    return bytes(out)
+    return bytes(out[len(prefix):])
+
+
+def reference_prefix(size, seed):
+    return random.Random(seed).randbytes(size)
 
 
 def literal_words(literals):
@@ -116,19 +169,19 @@ def output_words(data):
     return words
 
 
-def expand(history, literals, sequences):
-    """Source bytes of one block, given the frame's source before it"""
+def expand(history, literals, sequences, repeats=FRAME_REPEATS):
+    """Source bytes of one block and the repeat offsets after it, given the frame's source before it"""
     out = bytearray(history)
     cursor = 0
     for literal_length, match_length, offset_value in sequences:
         out += literals[cursor:cursor + literal_length]
         cursor += literal_length
-        offset = offset_value - 3
+        offset, repeats = resolve_offset(repeats, literal_length, offset_value)
         assert 0 < offset <= len(out), "offset reaches before the frame"
         for _ in range(match_length):
             out.append(out[-offset])
     out += literals[cursor:]
-    return bytes(out[len(history):])
+    return bytes(out[len(history):]), repeats
 
 
 # APB registers
@@ -185,23 +238,33 @@ class Track:
             mask |= 1 << self.encoder.depth(ratio)
         return mask
 
+    def strict_mask(self):
+        """Depth from the ratio of the last priced block, once that block has drained"""
+        return 1 << self.encoder.depth(self.ratios[-1] if self.ratios else 0)
+
 
 class CaseWriter:
     """Writes one case file for the top-level bench, a line per record (numbers in hex where marked):
 
-    B index last declined literal_words sequences depth(hex) depth_mask(hex)   a block follows
+    B index last declined literal_words sequences depth(hex) depth_mask(hex) strict_mask(hex)
+                                     a block follows; strict_mask holds once every earlier block has drained
     L bytes(hex) last data(hex)      literal word        S data(hex)   sequence word
     D data(hex)                      descriptor word     R ratio(hex)  model's ratio of the block
     O bytes(hex) last data(hex)      expected output     E             end of the block
     C words          the next block is cut by a core reset once this many literal words are accepted
     X core wait hold trigger         core reset after wait cycles (after the next output word if trigger)
-    X apb wait hold addr mask value  APB reset in the background, then a read in its first cycle
+    X apb wait hold addr mask value  APB reset in the background, then a read in its first cycle, or a write
+                                     of value when mask is 0 (a negative hold releases it before the next
+                                     apb_pclk edge)
     W addr data error                APB write           Q addr mask value error   APB read and compare
     U addr mask value                poll until equal    P cycles      pause
     F                                wait for every expected output word
     T cycles                         deliver each following block over this many cycles (0: full rate)
+    G picoseconds                    clk period from here on (0: the period the run started with)
     Y percent seed                   out_ready high this often      V percent seed   source valid this often
-    Z name skip                      print FIGURE name, the cycles between out_last words after skip blocks
+    H size(hex) seed                 the frame that starts here follows a reference prefix (ignored by the bench)
+    Z name skip bound model lanes    print FIGURE name, the cycles between out_last words after skip blocks,
+                                     and fail above bound (model: the cycle model's figure at these lanes)
     """
 
     def __init__(self, name, title, bank=None):
@@ -212,6 +275,10 @@ class CaseWriter:
             self.bank.update(bank)
         self.tracks = [Track(bank_config(self.bank))]
         self.history = bytearray()
+        self.repeats = FRAME_REPEATS
+        self.use_repeats = False
+        self.deferred = None
+        self.timed = []
         self.count = 0
         self.emitted = 0
         self.declined = 0
@@ -234,11 +301,13 @@ class CaseWriter:
             assert reason == expect_reason, (self.name, reason, expect_reason)
         depth = self.encoder.depth()
         mask = 0
+        strict = 0
         for track in self.tracks:
             mask |= track.depth_mask()
+            strict |= track.strict_mask()
         words = words or literal_words(literals)
-        self.lines.append("B %d %d %d %d %d %x %04x" % (self.count, int(last), int(declined), len(words),
-                                                       len(sequences), depth, mask))
+        self.lines.append("B %d %d %d %d %d %x %04x %04x" % (self.count, int(last), int(declined), len(words),
+                                                            len(sequences), depth, mask, strict))
         self.add_words(words, sequences, last)
         plan = None
         if declined:
@@ -262,14 +331,22 @@ class CaseWriter:
             words_out = output_words(data)
             for index, (count, value) in enumerate(words_out):
                 self.lines.append("O %02x %d %032x" % (count, int(index == len(words_out) - 1), value))
-            self.history += expand(self.history, literals, sequences)
+            data, self.repeats = expand(self.history, literals, sequences, self.repeats)
+            self.history += data
             if last:
                 self.history = bytearray()
+                self.repeats = FRAME_REPEATS
             self.emitted += 1
+            self.timed.append((literals, sequences, last))
         self.lines.append("E")
         self.plans.append(plan)
         self.count += 1
         self.flushed = False
+        if self.deferred:
+            self.deferred[1] -= 1
+            if self.deferred[1] == 0:
+                self.allow(self.deferred[0])
+                self.deferred = None
         return declined
 
     def add_words(self, words, sequences, last):
@@ -284,7 +361,7 @@ class CaseWriter:
         words = literal_words(literals)
         assert accepted < len(words)
         self.lines.append("C %d" % accepted)
-        self.lines.append("B %d 0 0 %d %d 0 0000" % (self.count, len(words), len(sequences)))
+        self.lines.append("B %d 0 0 %d %d 0 0000 0000" % (self.count, len(words), len(sequences)))
         self.add_words(words, sequences, False)
         self.lines.append("E")
         self.count += 1
@@ -292,27 +369,41 @@ class CaseWriter:
     def parsed(self, rng, data, last=False, **checks):
         """Adds the next bytes of the frame as the match finder parses them, resent if declined"""
         source = bytes(self.history) + data
-        literals, sequences = parse(source, len(self.history), len(source), rng)
+        literals, sequences = parse(source, len(self.history), len(source), rng,
+                                    repeats=self.repeats if self.use_repeats else None)
         if self.block(literals, sequences, last, **checks):
             self.block(data, [], last, expect_decline=False)
         return self.plans[-1]
 
-    def reset(self, kind, wait=0, hold=16, trigger=0):
-        """Marks a reset of one domain; a core reset starts fresh encoders and a new frame"""
+    def reset(self, kind, wait=0, hold=16, trigger=0, during=0, address=REG_CTRL, shadows=None, write=None):
+        """Marks a reset of one domain; a core reset starts fresh encoders and a new frame, with the given
+        shadows when no copy can reach the core. The core keeps its shadows through an APB reset, so the
+        next 'during' blocks, which the reset must outlast, use them"""
         if kind == "core":
             self.lines.append("X core %d %d %d" % (wait, hold, trigger))
+            if shadows:
+                self.tracks = [Track(shadows)]
             self.tracks = [Track(track.encoder.config) for track in self.tracks]
             self.history = bytearray()
+            self.repeats = FRAME_REPEATS
             self.emitted = 0
             self.declined = 0
             self.flushed = True
         else:
-            self.lines.append("X apb %d %d %03x %08x %08x" % (wait, hold, REG_CTRL, RW_MASK[REG_CTRL],
-                                                                RESET_BANK[REG_CTRL]))
+            if write is None:
+                self.lines.append("X apb %d %d %03x %08x %08x" % (wait, hold, address, RW_MASK[address],
+                                                                    RESET_BANK[address]))
+            else:
+                self.lines.append("X apb %d %d %03x 00000000 %08x" % (wait, hold, address, write))
             before = bank_config(self.bank)
             self.bank = dict(RESET_BANK)
+            if write is not None:
+                self.bank[address] = write & RW_MASK[address]
             after = bank_config(self.bank)
-            if output_fields(before) != output_fields(after):
+            if during:
+                self.deferred = [after, during]
+                return
+            if output_fields(before) != output_fields(after) and not self.flushed:
                 assert any(output_fields(track.encoder.config) == output_fields(after)
                            for track in self.tracks), (self.name, "reset values not among the tracks")
             self.allow(after)
@@ -392,6 +483,30 @@ class CaseWriter:
         self.apb_write(REG_STATUS, STATUS_ERROR)
         self.apb_read(REG_STATUS, 0, STATUS_ERROR)
 
+    def reference(self, size, seed):
+        """Starts a frame after a reference prefix, which the round trip hands to zstd -d --patch-from"""
+        assert not self.history, (self.name, "a reference prefix starts a frame")
+        self.lines.append("H %x %d" % (size, seed))
+        self.history = bytearray(reference_prefix(size, seed))
+
+    def quiet(self):
+        """Drains the pipeline and checks STATUS for the ratio of the last block priced"""
+        self.flush()
+        ratios = set(track.ratios[-1] if track.ratios else 0 for track in self.tracks)
+        if len(ratios) == 1:
+            self.apb_poll(REG_STATUS, 0xFF00, ratios.pop() << 8)
+
+    def interval(self, name, skip, delivery=None, margin=0.10):
+        """Prints the block interval and fails it above the cycle model's figure plus a margin, or above
+        the required interval"""
+        finish, _ = zc.simulate(self.timed, LANES, delivery)
+        steady = finish[skip:]
+        model = (steady[-1] - steady[0]) / (len(steady) - 1)
+        required = 1024 + 4096 // LANES
+        bound = min(int(model * (1 + margin) + 0.999), required)
+        self.lines.append("Z %s %d %d %d %d" % (name, skip, bound, round(model), LANES))
+        return model, bound
+
     def command(self, text):
         self.lines.append(text)
 
@@ -432,7 +547,9 @@ def case_modes(rng):
     seen_table = set()
     seen_type = set()
 
+    # Check each block's ratio on its own, with the pipeline drained after it
     def note(plan):
+        writer.quiet()
         seen_type.add(plan["emitted_block_type"])
         if plan["emitted_block_type"] == zm.BLOCK_COMPRESSED:
             seen_literal.add(plan["emitted_literal_mode"])
@@ -441,8 +558,8 @@ def case_modes(rng):
 
     # new and repeat Huffman, FSE and repeat tables
     text = text_source(rng, 8192)
-    for plan in text_frame(writer, rng, text, 4096, last=False):
-        note(plan)
+    note(writer.parsed(rng, text[:4096]))
+    note(writer.parsed(rng, text[4096:]))
 
     # RLE tables
     literals = bytes(rng.choice(b"etaoinsh") for _ in range(4 * 40))
@@ -466,6 +583,7 @@ def case_modes(rng):
 
     # empty, RLE, raw and Huffman literal-only blocks
     writer.block(b"", [], False)
+    writer.quiet()
     assert literal_modes(writer.plans[-1]) == (zm.BLOCK_RAW, zm.LIT_RAW)
     writer.block(b"z" * 1000, [], False)
     note(writer.plans[-1])
@@ -477,10 +595,35 @@ def case_modes(rng):
     note(writer.plans[-1])
     assert literal_modes(writer.plans[-1]) == (zm.BLOCK_COMPRESSED, zm.LIT_HUF_NEW)
 
+    # Huffman trees with fewer than three weights, described directly
+    for alphabet in ([0, 1], [0, 1, 2], [0, 2]):
+        writer.block(bytes(rng.choice(alphabet) for _ in range(1500)), [], True)
+        note(writer.plans[-1])
+        assert writer.plans[-1]["emitted_literal_mode"] == zm.LIT_HUF_NEW
+        assert writer.plans[-1]["description"][0] >= 128
+
     # tables are new again after the last block of a frame
     plan = writer.parsed(rng, text_source(rng, 3000), True)
+    note(plan)
     assert all(value[0] != zm.MODE_REPEAT for value in plan["tables"].values())
     assert plan["emitted_literal_mode"] == zm.LIT_HUF_NEW
+
+    # one-block frames sent twice: a last block leaves no table to repeat, though the next block could
+    for index in range(3):
+        source = [text_source, piece_runs, piece_periodic][index](rng, 3000)
+        literals, sequences = parse(source, 0, len(source), rng)
+        for _ in range(2):
+            writer.block(literals, sequences, True, expect_decline=False)
+            note(writer.plans[-1])
+            assert all(value[0] != zm.MODE_REPEAT for value in writer.plans[-1]["tables"].values())
+
+    # pairs sent back to back, so that the second takes the other buffer set, and its ratio checked
+    makers = [text_source, piece_runs, piece_sparse, piece_periodic]
+    for index in range(8):
+        writer.parsed(rng, makers[index % 4](rng, 600 + 250 * index))
+        writer.parsed(rng, makers[(index + 1) % 4](rng, 1900 - 150 * index), index == 7)
+        writer.quiet()
+    writer.check_status()
 
     assert seen_literal == {0, 1, 2, 3}, seen_literal
     assert seen_table == {0, 1, 2, 3}, seen_table
@@ -496,7 +639,7 @@ def case_decline(rng):
     writer.parsed(rng, text)
     literals = text_source(rng, 200)
     sequences = [(20, 3, 50 + 7 * index) for index in range(10)]
-    original = expand(writer.history, literals, sequences)
+    original, _ = expand(writer.history, literals, sequences, writer.repeats)
     writer.block(literals, sequences, False, expect_decline=True, expect_reason="bound")
     writer.block(original, [], True, expect_decline=False)
     writer.flush()
@@ -511,6 +654,8 @@ def case_decline(rng):
         ("sequences", text_source(rng, 600), [(1, 3, 10)] * 513, None),
         ("literal words", text_source(rng, 257 * 16), [(5, 20, 30)], None),
         ("source size", text_source(rng, 2000), [(10, 550, 100)] * 4, None),
+        ("literal lengths", text_source(rng, 100), [(60000, 10, 50), (10, 10, 60)], None),
+        ("source size", text_source(rng, 100), [(10, 60000, 50), (10, 60000, 60)], None),
     ]
     for reason, literals, sequences, words in malformed:
         writer.block(literals, sequences, False, words=words, expect_decline=True, expect_reason=reason)
@@ -588,8 +733,60 @@ def case_overflow(rng):
     return writer
 
 
+def small_huffman(rng, size, alphabet):
+    """Literals over a few symbols, one of them frequent, so that Huffman pays from about 90 bytes"""
+    weights = [6] + [1] * (len(alphabet) - 1)
+    return bytes(rng.choices(alphabet, weights, k=size))
+
+
+def long_codes(rng, size):
+    """Literals whose rare symbols get 10- and 11-bit codes"""
+    common = rng.sample(range(256), 6)
+    return bytes(rng.choice(common) if rng.random() < 0.55 else rng.randrange(256) for _ in range(size))
+
+
+def huffman_corners(writer, rng):
+    """Short Huffman streams: literal counts at HUF_MIN, the smallest blocks that pay for Huffman, back to
+    back with new and repeat tables, beside sequences, and streams of long codes"""
+    writer.apb_write(REG_HUF_MIN, 100)
+    writer.sync(rewrite=False)
+    for size in (99, 100, 101, 102, 103):
+        local = random.Random(size)
+        writer.block(small_huffman(local, size, local.sample(range(256), 2)), [], False)
+    writer.flush()
+    writer.apb_write(REG_HUF_MIN, 16)
+    writer.sync(rewrite=False)
+
+    # the smallest Huffman blocks, back to back
+    modes = set()
+    alphabet = None
+    for index, size in enumerate(list(range(86, 100)) + [105, 117, 129, 141]):
+        if index % 3 == 0:
+            alphabet = rng.sample(range(256), rng.choice((2, 3, 4)))
+        writer.block(small_huffman(rng, size, alphabet), [], False)
+        modes.add(writer.plans[-1]["emitted_literal_mode"])
+    assert {zm.LIT_HUF_NEW, zm.LIT_HUF_REPEAT} <= modes, modes
+
+    # short streams beside the sequence encoder
+    for size in (90, 110, 130, 150):
+        literals = small_huffman(rng, size, rng.sample(range(256), 2))
+        sequences = [(size // 30, 20 + index, 40 + 13 * index) for index in range(30)]
+        writer.block(literals, sequences, False, expect_decline=False)
+
+    # long codes, so the lanes fill their words fast and meet at the output buffer
+    for size in (400, 1200, 3000):
+        writer.block(long_codes(rng, size), [], False)
+    literals = long_codes(rng, 1600)
+    sequences = [(6, 4 + index % 9, 30 + index) for index in range(250)]
+    writer.block(literals, sequences, False, expect_decline=False)
+    writer.flush()
+    writer.apb_write(REG_HUF_MIN, RESET_BANK[REG_HUF_MIN])
+    writer.sync(rewrite=False)
+
+
 def case_backpressure(rng):
-    writer = CaseWriter("backpressure", "random out_ready and source gaps over blocks of every type")
+    writer = CaseWriter("backpressure", "random out_ready and source gaps over blocks of every type, and "
+                                        "short Huffman streams")
     writer.command("Y 35 11")
     text_frame(writer, rng, text_source(rng, 4096), 4096, last=False)
     writer.block(binary_source(rng, 1000), [], False)
@@ -603,9 +800,13 @@ def case_backpressure(rng):
     writer.command("Y 70 13")
     text_frame(writer, rng, text_source(rng, 4096), 2048)
     writer.flush()
+    writer.command("Y 40 14")
+    huffman_corners(writer, rng)
     writer.command("Y 100 0")
+    huffman_corners(writer, rng)
     writer.block(b"", [], True)
     writer.flush()
+    writer.check_status()
     return writer
 
 
@@ -637,6 +838,9 @@ def case_reset_core(rng):
     text_frame(writer, rng, text_source(rng, 4096), 2048)
     writer.flush()
     writer.check_status()
+
+    # core resets at each phase of a copy
+    copy_resets(writer, rng, "core", (0, 2, 5, 9, 14, 20, 28, 40))
     return writer
 
 
@@ -668,7 +872,98 @@ def case_reset_apb(rng):
     text_frame(writer, rng, text_source(rng, 2048), 2048)
     writer.flush()
     writer.check_status()
+
+    # blocks built while the APB side is held in reset use the core's copy
+    writer.apb_write(REG_HUF_MIN, 0x1000)
+    writer.sync(rewrite=False)
+    writer.contrast(bank_config(RESET_BANK))
+    writer.reset("apb", wait=0, hold=3000, during=2)
+    writer.block(text_source(rng, 1500), [], False)
+    writer.block(text_source(rng, 2500), [], False)
+    writer.end_contrast()
+    writer.flush()
+    writer.sync()
+    writer.read_bank()
+
+    # a core reset inside an APB reset: no copy can reach the core, which runs on its reset values
+    writer.apb_write(REG_HUF_MIN, 0x1000)
+    writer.apb_write(REG_CTRL, 0xB)
+    writer.sync(rewrite=False)
+    writer.contrast(bank_config(writer.bank))
+    writer.reset("apb", wait=0, hold=4000, during=2)
+    writer.reset("core", wait=40, hold=10, shadows=bank_config(RESET_BANK))
+    writer.block(text_source(rng, 1500), [], False)
+    writer.parsed(rng, text_source(rng, 2500))
+    writer.end_contrast()
+    writer.flush()
+    writer.read_bank()
+    writer.check_status()
+
+    # a pulse that no apb_pclk edge sees still resets the bank
+    writer.apb_write(REG_DEPTH_LEVEL, 0x00012345)
+    writer.apb_read(REG_DEPTH_LEVEL, 0x00012345)
+    writer.reset("apb", wait=20, hold=-1, address=REG_DEPTH_LEVEL)
+    writer.read_bank()
+
+    # APB resets at each phase of a copy
+    copy_resets(writer, rng, "apb", (0, 8, 16, 24, 32, 40, 56))
+
+    # the same with a slow core clock
+    slow_copy_resets(writer, rng, 32)
+    writer.check_status()
     return writer
+
+
+def huf_min_blocks(writer, rng, huf_min):
+    """Text blocks just under and over HUF_MIN, and halfway down to its reset value"""
+    for size in (huf_min - 40, huf_min + 40, (RESET_BANK[REG_HUF_MIN] + huf_min) // 2):
+        writer.block(text_source(rng, size), [], False)
+
+
+def copy_resets(writer, rng, kind, waits):
+    """Resets one domain at several phases of the copy that an APB write starts, then checks through
+    the output that the core ends up with the bank's values and with no other"""
+    for index, wait in enumerate(waits):
+        writer.flush()
+        previous = dict(writer.bank)
+        first = 0x1000 + 0x100 * index
+        final = 0x300 + 0x40 * index
+        writer.apb_write(REG_HUF_MIN, first)
+        if kind == "apb" and index % 2:
+            writer.reset("apb", wait=wait, hold=index - 2, address=REG_HUF_MIN, write=final)
+        elif kind == "apb":
+            writer.reset("apb", wait=wait, hold=3, address=REG_HUF_MIN)
+            writer.apb_write(REG_HUF_MIN, final)
+        else:
+            writer.reset("core", wait=wait, hold=6)
+            writer.apb_write(REG_HUF_MIN, final)
+        writer.sync(rewrite=False)
+        for other in (previous, {**previous, REG_HUF_MIN: first}, RESET_BANK):
+            if output_fields(bank_config(other)) != output_fields(bank_config(writer.bank)):
+                writer.contrast(bank_config(other))
+        huf_min_blocks(writer, rng, final)
+        writer.end_contrast()
+    writer.flush()
+    writer.check_status()
+
+
+def slow_copy_resets(writer, rng, count):
+    """Short APB resets during a copy, with clk slower than apb_pclk at many periods and phases, since the
+    crossing must not depend on the ratio of the two clocks. The copy that follows the release must
+    bring the reset values to the core."""
+    for _ in range(count):
+        writer.command("G %d" % rng.randint(10000, 19000))
+        writer.apb_write(REG_HUF_MIN, 0x1000)
+        writer.sync(rewrite=False)
+        writer.apb_write(REG_HUF_MIN, 0x1100)
+        writer.reset("apb", wait=rng.randint(1, 4), hold=-1, address=REG_HUF_MIN)
+        writer.sync(rewrite=False)
+        writer.contrast(bank_config({**RESET_BANK, REG_HUF_MIN: 0x1000}))
+        writer.contrast(bank_config({**RESET_BANK, REG_HUF_MIN: 0x1100}))
+        writer.block(text_source(rng, 600), [], False)
+        writer.end_contrast()
+        writer.flush()
+    writer.command("G 0")
 
 
 def case_reset_hist(rng):
@@ -787,13 +1082,121 @@ def piece_periodic(rng, size):
     return bytes(out[:size])
 
 
+def code_value(rng, bases, bits, code, limit):
+    """A length of one literal-length or match-length code, at most limit"""
+    low = bases[code]
+    high = min(low + (1 << bits[code]) - 1, limit)
+    return rng.randint(low, high)
+
+
+def range_blocks(writer, rng):
+    """Blocks whose sequences carry every literal-length code up to 30 and match-length code up to 47"""
+    long_literals = [code_value(rng, zm.LL_BASE, zm.LL_BITS, code, 2600) for code in range(0, 31)]
+    long_matches = [code_value(rng, zm.ML_BASE, zm.ML_BITS, code, 2600) for code in range(0, 48)]
+    rng.shuffle(long_literals)
+    rng.shuffle(long_matches)
+
+    # Pack runs and matches into blocks of at most 3,496 source bytes
+    pairs = []
+    while long_literals or long_matches:
+        literal_length = long_literals.pop() if long_literals else rng.randint(0, 15)
+        match_length = long_matches.pop() if long_matches else rng.randint(40, 300)
+        pairs.append((literal_length, match_length))
+    pairs.sort(key=lambda pair: -(pair[0] + pair[1]))
+    blocks = []
+    room = zm.MAX_SOURCE - 600
+    for literal_length, match_length in pairs:
+        for block in blocks:
+            if sum(a + b for a, b in block) + literal_length + match_length <= room:
+                block.append((literal_length, match_length))
+                break
+        else:
+            blocks.append([(literal_length, match_length)])
+
+    # Add one long match where the match lengths fall short of the intake bound
+    for block in blocks:
+        sequences = [(a, b, 1 << 16) for a, b in block] + [(0, 600, 1 << 16)]
+        size, _ = zm.sequence_bound(sequences)
+        short = size + 3 - sum(sequence[1] for sequence in sequences[:-1])
+        if short > 0:
+            block.append((0, short + 3 + 40))
+    if len(blocks) % 2 == 0:
+        blocks.append([(rng.randint(1, 15), rng.randint(100, 400))])
+
+    # Send the set twice, so every code lands in both code-histogram banks
+    for _ in range(2):
+        for block in blocks:
+            sequences = []
+            literals = bytearray()
+            position = len(writer.history)
+            for literal_length, match_length in block:
+                literals += text_source(rng, literal_length)
+                position += literal_length
+                offset = rng.randint(1, min(position, 60000))
+                sequences.append((literal_length, match_length, offset + 3))
+                position += match_length
+            writer.block(bytes(literals), sequences, False, expect_decline=False)
+
+
+def reference_blocks(writer, rng, rounds=2):
+    """A frame after a 64 MiB reference prefix, with offsets across all of it: blocks of 100 short
+    matches over a narrow band of offset codes each (a new offset table) and blocks of eight long matches
+    (predefined or repeat tables), with repeat offsets among them"""
+    writer.reference(REFERENCE_SIZE, 9)
+    bands = [range(0, 7), range(6, 13), range(12, 19), range(18, 23), range(22, REFERENCE_CODES + 1)]
+    plans = [(band, True) for band in bands] + [(range(0, REFERENCE_CODES + 1), False)] * 2
+    for round_index in range(rounds):
+        for index, (band, dense) in enumerate(plans):
+            count = 100 if dense else 8
+            match_length = 35 if dense else 510
+            lengths = [1] * count if dense else [4, 0, 2, 0, 4, 2, 2, 2]
+            literals = binary_source(rng, sum(lengths))
+            position = len(writer.history)
+            repeats = writer.repeats
+            sequences = []
+            for literal_length in lengths:
+                position += literal_length
+                code = rng.choice(band)
+                if code <= 1:
+                    value = rng.randint(1, 3)
+                    offset, _ = resolve_offset(repeats, literal_length, value)
+                    if not 0 < offset <= position:
+                        value = 4
+                else:
+                    value = rng.randint(1 << code, min((2 << code) - 1, position + 3))
+                _, repeats = resolve_offset(repeats, literal_length, value)
+                sequences.append((literal_length, match_length, value))
+                position += match_length
+            final = round_index == rounds - 1 and index == len(plans) - 1
+            writer.block(literals, sequences, final, expect_decline=False)
+            if dense:
+                assert writer.plans[-1]["tables"]["of"][0] == zm.MODE_FSE, (writer.name, "offset table not new")
+
+
 def case_backtoback(rng):
-    writer = CaseWriter("backtoback", "back-to-back blocks with different code distributions")
+    writer = CaseWriter("backtoback", "back-to-back blocks with different code distributions, repeat "
+                                      "offsets, long literal runs and matches, and offsets across a 64 MiB reference")
     makers = [text_source, piece_runs, piece_sparse, piece_periodic]
     sizes = [1500, 2500, 1800, 1200, 3000, 1000, 2200, 1600]
     for index, size in enumerate(sizes):
         data = makers[index % len(makers)](rng, size)
         writer.parsed(rng, data, index == len(sizes) - 1)
+    writer.flush()
+    writer.check_status()
+
+    # the same sources with repeat offsets
+    writer.use_repeats = True
+    for index, size in enumerate(sizes):
+        data = makers[(index + 1) % len(makers)](rng, size)
+        writer.parsed(rng, data)
+
+    # every literal-length and match-length code that a block can carry
+    range_blocks(writer, rng)
+    writer.parsed(rng, text_source(rng, 2000), True)
+    writer.quiet()
+
+    # offsets across a 64 MiB reference
+    reference_blocks(writer, rng)
     writer.flush()
     writer.check_status()
     return writer
@@ -807,7 +1210,7 @@ def case_workload(rng):
     writer = CaseWriter("workload", "eighteen 4 KiB blocks of text from a full-rate source")
     send_source(writer, rng, workload_source())
     writer.flush()
-    writer.command("Z block_interval 2")
+    writer.interval("block_interval", 2)
     writer.check_status()
     return writer
 
@@ -817,7 +1220,7 @@ def case_paced(rng):
     writer.command("T 1816")
     send_source(writer, rng, workload_source())
     writer.flush()
-    writer.command("Z paced_block_interval 2")
+    writer.interval("paced_block_interval", 2, delivery=1816)
     writer.check_status()
     return writer
 
@@ -830,24 +1233,39 @@ BAD_CASE = "roundtrip_bad"
 # Round trip of the written files
 
 
-def decompress(data):
+def framed(data, source_size):
+    """Frame header for the round trip: no content size and no checksum, with a window of at least
+    1 MiB that covers the whole frame and its reference prefix, so that every offset lies inside it"""
+    window_log = max(20, (max(source_size, 1) - 1).bit_length())
+    assert window_log <= 27, "zstd -d takes windows up to 128 MiB without --memory"
+    return bytes([0x28, 0xB5, 0x2F, 0xFD, 0x00, (window_log - 10) << 3]) + data
+
+
+def decompress(data, prefix=b""):
     with tempfile.TemporaryDirectory() as folder:
         path = os.path.join(folder, "frame.zst")
         with open(path, "wb") as handle:
             handle.write(data)
-        result = subprocess.run(["zstd", "-d", "-c", "-q", path], capture_output=True)
+        command = ["zstd", "-d", "-c", "-q", path]
+        if prefix:
+            reference = os.path.join(folder, "reference")
+            with open(reference, "wb") as handle:
+                handle.write(prefix)
+            command[1:1] = ["--patch-from=" + reference]
+        result = subprocess.run(command, capture_output=True)
         if result.returncode != 0:
             raise AssertionError("zstd: " + result.stderr.decode().strip())
         return result.stdout
 
 
 def read_frames(path):
-    """Frames of a case file: (output bytes, blocks sent, closed by a last block)"""
+    """Frames of a case file: (output bytes, blocks sent, closed by a last block, reference prefix)"""
     frames = []
     output = bytearray()
     blocks = []
     block = None
     cut = False
+    prefix = b""
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
             fields = line.split()
@@ -881,8 +1299,8 @@ def read_frames(path):
                     output += block["out"]
                     blocks.append((bytes(block["literals"]), block["sequences"]))
                     if block["last"]:
-                        frames.append((bytes(output), blocks, True))
-                        output, blocks = bytearray(), []
+                        frames.append((bytes(output), blocks, True, prefix))
+                        output, blocks, prefix = bytearray(), [], b""
                 else:
                     assert not block["out"], where
                 block = None
@@ -890,25 +1308,28 @@ def read_frames(path):
                 cut = True
             elif kind == "X" and fields[1] == "core":
                 if blocks:
-                    frames.append((bytes(output), blocks, False))
-                output, blocks = bytearray(), []
-            elif kind in ("D", "R", "X", "W", "Q", "U", "P", "F", "T", "Y", "V", "Z"):
+                    frames.append((bytes(output), blocks, False, prefix))
+                output, blocks, prefix = bytearray(), [], b""
+            elif kind == "H":
+                assert not blocks, where
+                prefix = reference_prefix(int(fields[1], 16), int(fields[2]))
+            elif kind in ("D", "R", "X", "W", "Q", "U", "P", "F", "T", "Y", "V", "Z", "G"):
                 pass
             else:
                 raise AssertionError("%s: unknown line" % where)
     if blocks:
-        frames.append((bytes(output), blocks, False))
+        frames.append((bytes(output), blocks, False, prefix))
     return frames
 
 
 def check_file(path):
     """Every frame of the expected output decompresses to the source that the blocks describe"""
     frames = read_frames(path)
-    for index, (data, blocks, closed) in enumerate(frames):
+    for index, (data, blocks, closed, prefix) in enumerate(frames):
         if not closed:
             data += b"\x01\x00\x00"
-        source = rebuild(blocks)
-        if decompress(zm.frame(data)) != source:
+        source = rebuild(blocks, prefix)
+        if decompress(framed(data, len(prefix) + len(source)), prefix) != source:
             raise AssertionError("%s: frame %d decompresses to other bytes" % (path, index))
     return len(frames)
 

@@ -10,6 +10,7 @@ module zenc_tb;
   localparam longint CycleLimit = 3000000;
   localparam int PollLimit = 300;
   localparam int WaitStateLimit = 12;
+  localparam int ReleaseLowCycles = 3;
   localparam real ApbHalfPeriod = 5.003;
 
   // Drive inputs this long after an edge, since Verilator may let a write at the edge reach the flops
@@ -98,6 +99,7 @@ module zenc_tb;
   // Case contents
   string        test;
   real          period = 1.25;
+  real          base_period = 1.25;
   byte          item_kind [$];
   longint       item_a [$];
   longint       item_b [$];
@@ -112,6 +114,7 @@ module zenc_tb;
   int           blk_cut [$];
   int           blk_depth [$];
   logic [15:0]  blk_mask [$];
+  logic [15:0]  blk_strict [$];
   int           blk_lit_first [$];
   int           blk_lit_count [$];
   int           blk_seq_first [$];
@@ -158,9 +161,11 @@ module zenc_tb;
   int           blocks_sent = 0;
   int           blocks_out = 0;
   int           sidebands = 0;
+  int           strict_sidebands = 0;
   int           core_resets = 0;
   int           apb_resets = 0;
   int           apb_accesses = 0;
+  int           apb_waits = 0;
   bit           held_valid = 1'b0;
   logic [127:0] held_data;
   logic [4:0]   held_bytes;
@@ -193,7 +198,7 @@ module zenc_tb;
     int    line_number;
     string line;
     string word;
-    longint a, b, c, d, e, f, g;
+    longint a, b, c, d, e, f, g, h;
     logic [127:0] wide;
     logic [63:0]  narrow;
 
@@ -208,14 +213,15 @@ module zenc_tb;
       fields = 0;
       case (line[0])
         "B": begin
-          fields = $sscanf(line, "B %d %d %d %d %d %h %h", a, b, c, d, e, f, g);
-          if (fields != 7) fail($sformatf("%s:%0d unreadable", path, line_number));
+          fields = $sscanf(line, "B %d %d %d %d %d %h %h %h", a, b, c, d, e, f, g, h);
+          if (fields != 8) fail($sformatf("%s:%0d unreadable", path, line_number));
           blk_index.push_back(int'(a));
           blk_last.push_back(b != 0);
           blk_declined.push_back(c != 0);
           blk_cut.push_back(pending_cut);
           blk_depth.push_back(int'(f));
           blk_mask.push_back(16'(g));
+          blk_strict.push_back(16'(h));
           blk_lit_first.push_back(lit_word.size());
           blk_lit_count.push_back(0);
           blk_seq_first.push_back(seq_word.size());
@@ -265,7 +271,7 @@ module zenc_tb;
           blk_out_count[current] = blk_out_count[current] + 1;
           fields = -1;
         end
-        "R", "E": fields = -1;
+        "R", "E", "H": fields = -1;
         "C": begin
           fields = $sscanf(line, "C %d", a);
           pending_cut = int'(a);
@@ -294,7 +300,7 @@ module zenc_tb;
           item_name.push_back("");
           fields = -1;
         end
-        "W", "Q", "U", "P", "T", "Y", "V", "F": begin
+        "W", "Q", "U", "P", "T", "Y", "V", "F", "G": begin
           a = 0;
           b = 0;
           c = 0;
@@ -307,6 +313,7 @@ module zenc_tb;
           if (line[0] == "Y") fields = ($sscanf(line, "Y %d %d", a, b) == 2) ? -1 : 0;
           if (line[0] == "V") fields = ($sscanf(line, "V %d %d", a, b) == 2) ? -1 : 0;
           if (line[0] == "F") fields = -1;
+          if (line[0] == "G") fields = ($sscanf(line, "G %d", a) == 1) ? -1 : 0;
           item_kind.push_back(line[0]);
           item_a.push_back(a);
           item_b.push_back(b);
@@ -316,13 +323,13 @@ module zenc_tb;
           item_name.push_back("");
         end
         "Z": begin
-          fields = $sscanf(line, "Z %s %d", word, a);
-          fields = (fields == 2) ? -1 : 0;
+          fields = $sscanf(line, "Z %s %d %d %d %d", word, a, b, c, d);
+          fields = (fields == 5) ? -1 : 0;
           item_kind.push_back("Z");
           item_a.push_back(a);
-          item_b.push_back(0);
-          item_c.push_back(0);
-          item_d.push_back(0);
+          item_b.push_back(b);
+          item_c.push_back(c);
+          item_d.push_back(d);
           item_e.push_back(0);
           item_name.push_back(word);
         end
@@ -347,6 +354,7 @@ module zenc_tb;
   // Clocks
   initial begin
     if (!$value$plusargs("period_ns=%f", period)) period = 1.25;
+    base_period = period;
     forever #(period / 2.0) clk = ~clk;
   end
 
@@ -442,12 +450,22 @@ module zenc_tb;
         if (sideband_block.size() == 0) fail("sideband word with no block waiting for it");
         block = sideband_block.pop_front();
         sidebands++;
+        $display("[%0d] block %0d sideband word: mf_raw %0d mf_depth %0d", cycle, blk_index[block], mf_raw, mf_depth);
         if (mf_raw != blk_declined[block]) begin
           fail($sformatf("block %0d: mf_raw %0d, expected %0d", blk_index[block], mf_raw, blk_declined[block]));
         end
         if (!blk_mask[block][mf_depth]) begin
           fail($sformatf("block %0d: mf_depth %0d, expected one of mask %04h (model %0d)", blk_index[block],
                          mf_depth, blk_mask[block], blk_depth[block]));
+        end
+
+        // Pin the depth once every earlier block has drained, since its pricing has then finished
+        if (expect_block.size() == 0 || expect_block[0] == block) begin
+          strict_sidebands++;
+          if (!blk_strict[block][mf_depth]) begin
+            fail($sformatf("block %0d: mf_depth %0d after the previous block drained, expected one of mask %04h",
+                           blk_index[block], mf_depth, blk_strict[block]));
+          end
         end
       end
     end
@@ -648,6 +666,7 @@ module zenc_tb;
     apb_psel = 1'b0;
     apb_penable = 1'b0;
     apb_pwrite = 1'b0;
+    apb_waits = waits;
     apb_accesses++;
     last_progress = cycle;
     if (waits > 0 && pclk_cycle - apb_release_pclk > WaitStateLimit) begin
@@ -669,6 +688,8 @@ module zenc_tb;
   // APB reset, alone, while traffic goes on
   task automatic apb_reset(input int delay, input int hold, input logic [11:0] address, input logic [31:0] mask,
                            input logic [31:0] expect_value);
+    logic [31:0] rdata;
+    bit          error;
     repeat (delay) @(posedge clk);
     @(posedge apb_pclk);
     #3.7;
@@ -677,13 +698,31 @@ module zenc_tb;
     #0.01;
     if (apb_pready) fail("apb_pready high just after apb_presetn fell");
     $display("[%0d] apb_presetn asserted", cycle);
-    repeat (hold) @(posedge clk);
-    @(posedge apb_pclk);
-    #6.1;
+    // Release within the same APB cycle for a negative hold, so no apb_pclk edge sees the pulse
+    if (hold < 0) begin
+      #2.4;
+    end else begin
+      repeat (hold) @(posedge clk);
+      @(posedge apb_pclk);
+      #6.1;
+    end
     apb_presetn = 1'b1;
     apb_release_pclk = pclk_cycle;
-    $display("[%0d] apb_presetn released; reading %03h in the first cycle", cycle, address);
-    apb_check(address, mask, expect_value, 1'b0, 1'b1);
+    if (mask == '0) begin
+      $display("[%0d] apb_presetn released; writing %03h in the first cycle", cycle, address);
+      apb_transfer(1'b1, address, expect_value, 1'b1, rdata, error);
+      if (error) fail($sformatf("APB write %03h in the first cycle after reset: pslverr", address));
+    end else begin
+      $display("[%0d] apb_presetn released; reading %03h in the first cycle", cycle, address);
+      apb_check(address, mask, expect_value, 1'b0, 1'b1);
+    end
+    $display("[%0d] first access after the APB reset took %0d wait states", cycle, apb_waits);
+
+    // Require apb_pready low through the setup cycle and the release of the two-flop synchronizer
+    if (apb_waits + 1 < ReleaseLowCycles) begin
+      fail($sformatf("apb_pready low for %0d cycles after apb_presetn rose, expected at least %0d", apb_waits + 1,
+                     ReleaseLowCycles));
+    end
     apb_resetting = 1'b0;
   endtask
 
@@ -752,6 +791,10 @@ module zenc_tb;
         while (expect_word.size() != 0 || sideband_block.size() != 0) @(posedge clk);
       end
       "T": pace = int'(item_a[index]);
+      "G": begin
+        period = (item_a[index] == 0) ? base_period : real'(item_a[index]) / 1000.0;
+        $display("[%0d] clk period now %0.3f ns", cycle, period);
+      end
       "Y": begin
         out_percent = int'(item_a[index]);
         out_random = 32'(item_b[index]) | 32'h1;
@@ -766,6 +809,14 @@ module zenc_tb;
         interval = real'(last_beat_cycle[count - 1] - last_beat_cycle[item_a[index]]) / real'(count - 1 - item_a[index]);
         $display("FIGURE %s %0d", item_name[index], longint'(interval));
         if (item_name[index] == "block_interval") $display("FIGURE lanes %0d", zenc_pkg::HUF_LANES);
+        $display("zenc_tb: %s %0.1f cycles, cycle model %0d, bound %0d", item_name[index], interval, item_c[index],
+                 item_b[index]);
+        if (item_d[index] != zenc_pkg::HUF_LANES) begin
+          fail($sformatf("the bound of %s assumes %0d lanes; regenerate the cases", item_name[index], item_d[index]));
+        end
+        if (interval > real'(item_b[index])) begin
+          fail($sformatf("%s of %0.1f cycles exceeds the bound of %0d", item_name[index], interval, item_b[index]));
+        end
       end
       default: fail("unknown item");
     endcase
@@ -803,8 +854,9 @@ module zenc_tb;
     doing = "watching for stray output";
     repeat (500) @(posedge clk);
     if (beats_checked > 20 && consecutive_beats == 0) fail("the output never sent words in consecutive cycles");
-    $display("zenc_tb: %0d blocks sent, %0d sideband words, %0d blocks and %0d beats matched, %0d core and %0d APB resets, %0d APB transfers",
-             blocks_sent, sidebands, blocks_out, beats_checked, core_resets, apb_resets, apb_accesses);
+    $display("zenc_tb: %0d blocks sent, %0d sideband words (%0d with the depth pinned), %0d blocks and %0d beats matched, %0d core and %0d APB resets, %0d APB transfers",
+             blocks_sent, sidebands, strict_sidebands, blocks_out, beats_checked, core_resets, apb_resets,
+             apb_accesses);
     $display("BENCH PASS");
     $finish;
   end

@@ -51,8 +51,9 @@ for test in $TESTS; do
   verdict=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1)
   last=$(grep -v "^- " "$log" | tail -1)
   figures=$(grep "^FIGURE" "$log" | tr '\n' ' ')
+  bounds=$(grep "cycle model" "$log" | sed 's/^zenc_tb: //' | tr '\n' ' ')
   if [ $status -eq 0 ] && [ "$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL" "$log"; then
-    printf "%-14s PASS  %6.1f s  %s\n" "$test" "$seconds" "$figures"
+    printf "%-14s PASS  %6.1f s  %s%s\n" "$test" "$seconds" "$figures" "$bounds"
   else
     printf "%-14s FAIL  %6.1f s  %s\n" "$test" "$seconds" "${verdict:-exit $status, no verdict}"
     failed=$((failed + 1))
