@@ -25,6 +25,16 @@ sdc = ["flow/constraints/kilkee_zenc_shift.sdc"]
 name = "capture"
 sdc = ["flow/constraints/kilkee_zenc_capture.sdc"]
 
+# Scan ports in functional mode
+# scan_en and scan_mode are held low by case analysis, so the chains do not
+# shift in func. The SDC still gives the ports 30% of their clock period, as
+# they have in shift, so that the last flop of each chain keeps a bound.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+
 # Memories, with the project's own models
 [[macro]]
 name = "fakeram_256x128"
