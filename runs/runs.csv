@@ -3,3 +3,5 @@ synth-01,working tree after 4f4672f,synth,,,,,,18214,142496,first synthesis of t
 floorplan-01,working tree after f89b206,floorplan,-2008,-2630422,,,,18214,142496,floorplan repair_timing stopped at iteration 1490 with 1334 failing endpoints; REMOVE_ABC_BUFFERS set instead
 floorplan-02,working tree after f89b206,floorplan,,,,,,,130994,power grid stopped: no room for an M9 pair over a code copy; strap offset now searched; 143003 cells less 12009 removed buffers
 synth-02,9ef504c,synth,,,,,,14535,109444,shared LL/OF/ML table engine and the input unit's working bank; 23854 flops and clock gates; 21873 buffers and inverters; 12132 SLVT cells (11.1%)
+place-01,e697775,global place,,,,,,,130951,stopped after 27 min in the timing-driven placer's repair_design; scan_en reached 25482 loads; enable tree now built after global placement
+place-02,2b87a72,global place,,,,,,,101132,stopped after 8 min in the timing-driven placer's first repair_design with scan_en held off; placer now runs without timing

@@ -11,8 +11,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# Leave scan_en and scan_mode free, so the shift paths from each flop to
-# the next get hold repair along with the functional ones
+# Leave scan_en free, so the shift paths from each flop to the next get hold
+# repair along with the functional ones
+
+# Hold scan mode off, since the reset bypass it selects is a test path that
+# the shift and capture modes time at 100 MHz; left free, its apb_pclk input
+# delay reached every core flop's reset under the one-period crossing bound
+set_case_analysis 0 [get_ports scan_mode]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
@@ -91,9 +96,8 @@ set_input_delay {*}$apb_clock -min 0 [get_ports {scan_in[16]}]
 set_output_delay {*}$apb_clock -max 3000 [get_ports {scan_out[16]}]
 set_output_delay {*}$apb_clock -min 0 [get_ports {scan_out[16]}]
 
-# Time the scan controls against apb_pclk too, since they reach its flops and clock gates
-set_input_delay {*}$apb_clock -max 3000 -add_delay [get_ports {scan_en scan_mode}]
-set_input_delay {*}$apb_clock -min 0 -add_delay [get_ports {scan_en scan_mode}]
+# Time scan_en against clk alone: its path to the APB chain's flops then
+# counts as a crossing under the one-period bound, with room to spare
 
 # Resets
 # Bound each reset port to one core period, since both are asynchronous. The

@@ -1,0 +1,79 @@
+# Kilkee-ZENC flow settings
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_SCRIPTS := $(PROJECT_ROOT)/flow/scripts
+
+# Design
+export DESIGN_NAME = kilkee_zenc
+export DESIGN_NICKNAME = kilkee_zenc
+export PLATFORM = asap7
+
+export DESIGN_RTL_DIR ?= $(PROJECT_ROOT)/rtl
+DESIGN_RTL_LAST = $(DESIGN_RTL_DIR)/kilkee_zenc.sv
+DESIGN_RTL_FIRST = $(DESIGN_RTL_DIR)/zenc_pkg.sv
+export VERILOG_FILES = $(DESIGN_RTL_FIRST) \
+  $(filter-out $(DESIGN_RTL_FIRST) $(DESIGN_RTL_LAST),$(sort $(wildcard $(DESIGN_RTL_DIR)/*.sv))) \
+  $(DESIGN_RTL_LAST)
+export SDC_FILE ?= $(PROJECT_ROOT)/flow/constraints/kilkee_zenc_flow.sdc
+
+# Macros
+DESIGN_MACROS = fakeram_256x128 fakeram7_256x32 fakeregfile_64x64
+export ADDITIONAL_LEFS = $(foreach macro,$(DESIGN_MACROS),$(PLATFORM_DIR)/lef/$(macro).lef)
+export ADDITIONAL_LIBS = $(foreach macro,$(DESIGN_MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+export GDS_ALLOW_EMPTY = fake.*
+
+# Corners and threshold voltages
+# The first flavour gives the flops, ties and clock buffers. The cell list
+# bars SLVT flops, latches, clock gates and clock buffers.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Threads
+export NUM_CORES = 8
+
+# Synthesis
+# DONT_USE_CELLS comes on make's command line (flow.mk), because the platform
+# overwrites any value set here.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_ARGS = -noabc
+export ADDER_MAP_FILE :=
+export SYNTH_HIERARCHICAL = 0
+
+# Floorplan
+# The core is sized by PRE_FLOORPLAN_TCL from the synthesized netlist, with
+# the flops counted as their scan twins.
+export CORE_TARGET_UTILIZATION = 52
+export CORE_TARGET_ASPECT = 1.4
+export CORE_EDGE_MARGIN = 1.08
+export SCAN_EXCLUDE_PATTERNS = *reset_sync*
+export PRE_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/floorplan.tcl
+export FOOTPRINT_TCL = $(FLOW_SCRIPTS)/pins.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_SCRIPTS)/macros.tcl
+export TAPCELL_TCL = $(FLOW_SCRIPTS)/tapcell.tcl
+export PDN_TCL = $(FLOW_SCRIPTS)/pdn.tcl
+export POST_PDN_TCL = $(FLOW_SCRIPTS)/pdn_check.tcl
+export SETUP_SLACK_MARGIN = 20
+# Skip the floorplan's repair_timing, which only resizes on unplaced wires
+# and made no progress on the deep paths; remove the synthesis buffers instead.
+export REMOVE_ABC_BUFFERS = 1
+export SKIP_REPORT_METRICS = 1
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+# The timing-driven placer's first repair_design pass, run while the cells
+# still overlap, made no progress in over 20 minutes on this netlist, so the
+# placer runs without it and the resize step repairs the spread placement.
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
+export PLACE_DENSITY = 0.62
+export SCAN_CHAINS_CLK = 16
+export SCAN_CHAINS_APB = 1
+export SCAN_CHAIN_LIMIT = 1500
+export SCAN_SYNC_PATTERNS = *sync_stage1*
+export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_report.tcl

@@ -1,0 +1,124 @@
+# Physical design through placement
+
+FLOW_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_CONFIG := $(FLOW_ROOT)/flow/config.mk
+FLOW_SCRIPT_DIR := $(FLOW_ROOT)/flow/scripts
+FLOW_WORK ?= $(FLOW_ROOT)/build/flow
+FLOW_RUN ?= base
+FLOW_ARGS ?=
+FLOW_SDC ?= $(FLOW_ROOT)/flow/constraints/kilkee_zenc_flow.sdc
+FLOW_RTL ?= $(FLOW_ROOT)/rtl
+FLOW_CELL_LIST ?= $(FLOW_ROOT)/build/celllist/dont_use.txt
+FLOW_HOME ?= /opt/orfs/flow
+
+FLOW_RESULTS = $(FLOW_WORK)/results/asap7/kilkee_zenc/$(FLOW_RUN)
+FLOW_LOGS = $(FLOW_WORK)/logs/asap7/kilkee_zenc/$(FLOW_RUN)
+FLOW_REPORTS = $(FLOW_WORK)/reports/asap7/kilkee_zenc/$(FLOW_RUN)
+FLOW_STAMPS = $(FLOW_WORK)/stamps/$(FLOW_RUN)
+
+# Cell list
+# The platform overwrites DONT_USE_CELLS from its own config.mk, so the list
+# goes on the command line. DFFHQx4 has no scan twin; synthesis also keeps
+# off the scan flops and clock gates, which only the scan swap and the RTL's
+# own wrappers place.
+FLOW_DONT_USE = $(shell awk '!/^\#/ && NF {print $$1}' $(FLOW_CELL_LIST)) DFFHQx4_ASAP7_75t_*
+FLOW_DONT_USE_SYNTH = $(FLOW_DONT_USE) SDF*_ASAP7_75t_* ICG*_ASAP7_75t_*
+
+# ORFS call
+# The call runs outside the including make's flags, so its command-line
+# variables don't leak into ORFS.
+FLOW_ORFS = env -u MAKEFLAGS -u MFLAGS -u MAKEOVERRIDES -u MAKELEVEL \
+  $(MAKE) --no-print-directory -C $(FLOW_WORK) -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) FLOW_VARIANT=$(FLOW_RUN) \
+  NUM_CORES=8 SDC_FILE=$(FLOW_SDC) DESIGN_RTL_DIR=$(FLOW_RTL) $(FLOW_ARGS)
+
+# Warning of a constraint that matches nothing
+FLOW_UNMATCHED = '\[WARNING STA-[0-9]+\] .* not found\.$$'
+
+# Stage inputs
+FLOW_RTL_FILES = $(sort $(wildcard $(FLOW_RTL)/*.sv))
+FLOW_SYNTH_INPUTS = $(FLOW_SDC) $(FLOW_CELL_LIST) $(FLOW_RTL_FILES)
+FLOW_FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth.sha $(FLOW_CONFIG) $(FLOW_SDC) \
+  $(addprefix $(FLOW_SCRIPT_DIR)/,floorplan.tcl floorplan_plan.tcl pins.tcl scan_swap.tcl macros.tcl tapcell.tcl pdn.tcl pdn_check.tcl)
+FLOW_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.sha $(FLOW_CONFIG) $(FLOW_SDC) \
+  $(addprefix $(FLOW_SCRIPT_DIR)/,scan_stitch.tcl place_report.tcl)
+
+# Stage run
+# A stage runs again only when the hash of its inputs' contents, of the ORFS
+# call and of the stage before it differs from the hash it last finished with.
+# Synthesis hashes only the part of config.mk above its floorplan settings.
+# $(1) stage, $(2) inputs, $(3) result, $(4) ORFS targets, $(5) extra arguments
+define flow_stage
+	@mkdir -p $(FLOW_WORK) $(FLOW_STAMPS) $(FLOW_LOGS)
+	@for input in $(2); do test -f $$input || { echo "$(1): missing input $$input"; exit 1; }; done
+	@{ sha256sum $(2) | sed 's|  $(FLOW_ROOT)/|  |'; sed '/^# Floorplan/q' $(FLOW_CONFIG); \
+	  echo '$(subst $(FLOW_ROOT)/,,$(FLOW_ORFS) $(5))'; } | sha256sum | cut -d' ' -f1 > $(FLOW_STAMPS)/$(1).new
+	@if cmp -s $(FLOW_STAMPS)/$(1).new $(FLOW_STAMPS)/$(1).sha && test -f $(3); then \
+	  echo "$(1): inputs unchanged, $(notdir $(3)) kept"; rm -f $(FLOW_STAMPS)/$(1).new; \
+	else \
+	  echo "$(1): running, log in $(FLOW_LOGS)/$(1).log"; rm -f $(FLOW_STAMPS)/$(1).sha; \
+	  $(FLOW_ORFS) $(5) $(4) > $(FLOW_LOGS)/$(1).log 2>&1 || { tail -n 30 $(FLOW_LOGS)/$(1).log; exit 1; }; \
+	  mv $(FLOW_STAMPS)/$(1).new $(FLOW_STAMPS)/$(1).sha; echo "$(1): done"; \
+	fi
+endef
+
+.PHONY: synth floorplan place place_image check_floorplan check_floorplan_faults flow_clean FORCE
+
+synth: $(FLOW_STAMPS)/synth.sha
+floorplan: $(FLOW_STAMPS)/floorplan.sha
+place: $(FLOW_STAMPS)/place.sha
+
+$(FLOW_STAMPS)/synth.sha: FORCE
+	$(call flow_stage,synth,$(FLOW_SYNTH_INPUTS),$(FLOW_RESULTS)/1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth,DONT_USE_CELLS="$(FLOW_DONT_USE_SYNTH)")
+	@! grep -E $(FLOW_UNMATCHED) $(FLOW_LOGS)/1_synth.log || \
+	  { echo "synth: the SDC names objects that do not exist"; rm -f $@; exit 1; }
+
+$(FLOW_STAMPS)/floorplan.sha: $(FLOW_STAMPS)/synth.sha FORCE
+	$(call flow_stage,floorplan,$(FLOW_FLOORPLAN_INPUTS),$(FLOW_RESULTS)/2_floorplan.odb,do-floorplan,DONT_USE_CELLS="$(FLOW_DONT_USE)")
+
+$(FLOW_STAMPS)/place.sha: $(FLOW_STAMPS)/floorplan.sha FORCE
+	$(call flow_stage,place,$(FLOW_PLACE_INPUTS),$(FLOW_RESULTS)/3_place.odb,do-place,DONT_USE_CELLS="$(FLOW_DONT_USE)")
+	@test ! -f $(FLOW_REPORTS)/3_place_summary.txt || cat $(FLOW_REPORTS)/3_place_summary.txt
+
+# Floorplan and scan check on the placed database
+check_floorplan: place
+	CHECK_DB=$(FLOW_RESULTS)/3_place.odb FLOW_CONFIG=$(FLOW_CONFIG) \
+	  openroad -exit -no_splash -no_init -threads 8 $(FLOW_ROOT)/scripts/check_floorplan.tcl
+
+# Picture of the placed design
+FLOW_IMAGE ?= $(FLOW_ROOT)/runs/$(FLOW_RUN)_place.png
+FLOW_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+  asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+  fakeram_256x128.lef fakeram7_256x32.lef fakeregfile_64x64.lef)
+
+place_image: place
+	echo 'read_db $(FLOW_RESULTS)/3_place.odb; write_def $(FLOW_RESULTS)/3_place.def' > $(FLOW_WORK)/write_def.tcl
+	openroad -exit -no_splash -no_init $(FLOW_WORK)/write_def.tcl > $(FLOW_LOGS)/place_image.log 2>&1
+	klayout -zz -r $(FLOW_SCRIPT_DIR)/layout_image.py -rd def_file=$(FLOW_RESULTS)/3_place.def \
+	  -rd lef_files="$(FLOW_LEFS)" -rd image=$(FLOW_IMAGE) -rd width=800
+
+# Check that the floorplan check fails on each planted fault
+check_floorplan_faults: place
+	@mkdir -p $(FLOW_WORK)/faults
+	@for fault in macro pin chain; do \
+	  echo "check_floorplan_faults: planting a $$fault fault"; \
+	  FAULT=$$fault FAULT_IN=$(FLOW_RESULTS)/3_place.odb FAULT_OUT=$(FLOW_WORK)/faults/$$fault.odb \
+	    openroad -exit -no_splash -no_init $(FLOW_ROOT)/tests/faults/floorplan_fault.tcl \
+	    > $(FLOW_WORK)/faults/$$fault.log 2>&1 || { tail $(FLOW_WORK)/faults/$$fault.log; exit 1; }; \
+	  if CHECK_DB=$(FLOW_WORK)/faults/$$fault.odb FLOW_CONFIG=$(FLOW_CONFIG) \
+	    openroad -exit -no_splash -no_init $(FLOW_ROOT)/scripts/check_floorplan.tcl \
+	    > $(FLOW_WORK)/faults/$$fault.check.log 2>&1; then \
+	    echo "check_floorplan_faults: the check passed the $$fault fault"; exit 1; \
+	  fi; \
+	  grep "^FAIL" $(FLOW_WORK)/faults/$$fault.check.log; \
+	done
+	@echo "check_floorplan_faults: planting a constraint fault"
+	@FAULT_IN=$(FLOW_RESULTS)/3_place.odb openroad -exit -no_splash -no_init \
+	  $(FLOW_ROOT)/tests/faults/sdc_fault.tcl > $(FLOW_WORK)/faults/sdc.log 2>&1
+	@grep -E $(FLOW_UNMATCHED) $(FLOW_WORK)/faults/sdc.log || \
+	  { echo "check_floorplan_faults: the constraint scan missed the fault"; exit 1; }
+	@echo "check_floorplan_faults: the checks failed on every fault"
+
+flow_clean:
+	rm -rf $(FLOW_WORK)/results/asap7/kilkee_zenc/$(FLOW_RUN) $(FLOW_LOGS) $(FLOW_REPORTS) \
+	  $(FLOW_WORK)/objects/asap7/kilkee_zenc/$(FLOW_RUN) $(FLOW_STAMPS)
