@@ -6,7 +6,7 @@ SIGNOFF_JOBS ?= 8
 
 include flow/flow.mk
 
-.PHONY: all test ci model_test cases_check cell_checks xcheck bench bench_quick celllist early signoff tables
+.PHONY: place_repair all test ci model_test cases_check cell_checks xcheck bench bench_quick celllist early signoff tables
 
 all: test
 
@@ -45,6 +45,14 @@ bench_quick:
 	bash tests/run_bench.sh
 
 test: model_test cases_check cell_checks xcheck bench
+
+# Setup repair on the placed database, judged with the functional constraints
+place_repair: place
+	REPAIR_IN=$(FLOW_RESULTS)/3_place.odb REPAIR_OUT=$(FLOW_RESULTS)/3_6_place_repaired.odb \
+	  REPAIR_SDC=flow/constraints/kilkee_zenc_func.sdc REPAIR_DONT_USE=$(FLOW_CELL_LIST) \
+	  openroad -exit -no_splash -no_init -threads 8 flow/scripts/place_repair.tcl \
+	  > $(FLOW_LOGS)/3_6_place_repair.log 2>&1
+	grep -A2 "^place_repair" $(FLOW_LOGS)/3_6_place_repair.log
 
 # Flow through placement, held to the floorplan and to the constraints
 early: place

@@ -7,6 +7,7 @@
 #                                        must fail (the check's own failing case)
 set -u
 cd "$(dirname "$0")/.."
+FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 
 database=${1:?database}
 out=${2:-build/scan}

@@ -6,6 +6,7 @@
 #                                     expects the check to fail
 set -u
 cd "$(dirname "$0")/.."
+FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 
 WORK=build/xcheck
 CELLS="$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
