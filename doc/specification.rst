@@ -120,7 +120,7 @@ Stage        Work                                                             Cy
 ============ ================================================================ ===================
 intake       writes the literal and sequence buffers, counts literals in four  1,024 at most rate
              histogram lanes and codes in a working bank of flops, sums the
-             bound, sideband (the build takes a copy of the codes at its start)
+             bound, sends the sideband word
 build        reads and clears the lanes, builds the Huffman code and the LL,   658 worst case
              OF, ML and weight FSE tables, prices and chooses
 encode       loads the code copies and the tree description, four Huffman     256 + 1,024
@@ -144,7 +144,14 @@ literals, which the drain then takes from the literal buffer.
 A build may choose the previous Huffman table before it knows whether the previous block really
 sent that table, because that block is still encoding. The encode stage therefore checks the choice
 with a 4-bit build tag. If the table in the code copies is not the one the decoder holds, the block
-uses its own new table, or raw literals when it has none.
+uses its own new table, or raw literals when it has none. A table loaded that way is marked, and no
+later repeat matches it, because no build chose it and its tag may equal an older one after the
+tag wraps.
+
+The FSE tables of a block stay in their bank until the second block after it is built, since each
+build writes the bank that the previous block does not use. A repeat table is therefore read from
+the bank of the block that chose it. A declined block leaves its counts in the histogram lanes,
+and the input unit clears them with its own 64-cycle sweep before the next intake.
 
 Memories
 --------

@@ -691,6 +691,26 @@ def near_raw(base, low, high, chosen):
     raise AssertionError("no block %d..%d bytes below raw" % (low, high))
 
 
+def tag_wrap_source():
+    """A table that overflows, then sixteen repeats that each load their own table"""
+    rng = random.Random(1)
+    letters = list(b"etaoinshrdlcu")
+    first = bytes(rng.getrandbits(8) for _ in range(1024)) + bytes(rng.choice(letters) for _ in range(3072))
+    blocks = [first]
+    for index in range(17):
+        shuffled = list(first)
+        rng.shuffle(shuffled)
+        for _ in range(rng.randint(5, 60)):
+            position = rng.randrange(len(shuffled))
+            if shuffled[position] in letters:
+                shuffled[position] = rng.choice(letters)
+        # Skew the last loaded table away from the first block's lengths
+        if index == 15:
+            shuffled = [ord("u") if byte == ord("e") and rng.random() < 0.5 else byte for byte in shuffled]
+        blocks.append(bytes(shuffled))
+    return b"".join(blocks)
+
+
 def case_overflow(rng):
     writer = CaseWriter("overflow", "Huffman streams that outgrow their regions, and blocks near raw size")
 
@@ -728,6 +748,13 @@ def case_overflow(rng):
     assert literal_modes(writer.plans[-1]) == (zm.BLOCK_RAW, zm.LIT_RAW)
     writer.block(near_raw(writer.encoder, 250, 400, True), [], True)
     assert writer.plans[-1]["emitted_literal_mode"] in (zm.LIT_HUF_NEW, zm.LIT_HUF_REPEAT)
+
+    # sixteen repeats that load their own tables after an overflow: the build tag wraps
+    source = tag_wrap_source()
+    for start in range(0, len(source), 4096):
+        writer.block(source[start:start + 4096], [], start + 4096 >= len(source))
+    plan = writer.plans[-1]
+    assert plan["literal_mode"] == zm.LIT_HUF_REPEAT and plan["emitted_literal_mode"] == zm.LIT_HUF_NEW
     writer.flush()
     writer.check_status()
     return writer

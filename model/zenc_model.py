@@ -581,7 +581,9 @@ class Encoder:
             lengths = plan["repeat_lengths"]
         elif mode == LIT_HUF_NEW:
             lengths = plan["new_lengths"]
-            self.loaded_tag = plan["tag"]
+            # A table loaded in place of a repeat was never chosen by a build,
+            # so no later build assumes it, whatever its tag after wrapping
+            self.loaded_tag = plan["tag"] if plan["literal_mode"] == LIT_HUF_NEW else None
             self.decoder_valid = False
         block_type = plan["block_type"]
 

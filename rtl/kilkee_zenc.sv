@@ -220,6 +220,7 @@ module kilkee_zenc
   logic         overflow_seen;
   logic         decoder_valid;
   logic [3:0]   loaded_tag;
+  logic         loaded_by_build;
   logic [12:0]  segment;
   logic [12:0]  stream_first [4];
   logic [12:0]  stream_length [4];
@@ -650,7 +651,8 @@ module kilkee_zenc
   always_comb begin
     next_block_type = cost_block_type;
     next_literal_mode = cost_literal_mode;
-    if (cost_literal_mode == LITERAL_REPEAT && !(decoder_valid && loaded_tag == cost_assumed_tag)) begin
+    if (cost_literal_mode == LITERAL_REPEAT
+        && !(decoder_valid && loaded_by_build && loaded_tag == cost_assumed_tag)) begin
       if (cost_new_valid) begin
         next_literal_mode = LITERAL_NEW;
       end else begin
@@ -732,6 +734,7 @@ module kilkee_zenc
       lanes_pending <= 1'b0;
       decoder_valid <= 1'b0;
       loaded_tag <= '0;
+      loaded_by_build <= 1'b0;
     end else if (encode_start) begin
       encode_busy <= 1'b1;
       load_busy <= next_load;
@@ -739,6 +742,9 @@ module kilkee_zenc
       lanes_pending <= next_block_type == BLOCK_COMPRESSED && next_literal_mode[1];
       if (next_load) begin
         loaded_tag <= cost_tag;
+        // Mark a table loaded in place of a repeat: no build chose it, and
+        // its tag can equal an older build's once the tag wraps
+        loaded_by_build <= cost_literal_mode == LITERAL_NEW;
         decoder_valid <= 1'b0;
       end
     end else if (encode_busy) begin

@@ -60,6 +60,7 @@ def main():
         ("tiny", b"ab", False),
         ("two-symbols", bytes(rng.choice(b"xy") for _ in range(3000)), False),
         ("mixed", gc.text_source(rng, 6000) + gc.binary_source(rng, 3000) + b"q" * 3000, True),
+        ("tag-wrap", gc.tag_wrap_source(), False),
     ]
     for seed in range(12):
         local = random.Random(100 + seed)
