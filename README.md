@@ -18,7 +18,7 @@ The picture is the detailed placement of run place-03 (commit 2b87a72).
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Function | exact Zstandard blocks | 11 of 11 bench runs pass, byte for byte against the model | `signoff --only lock,design,bench` at commit fdb48a7 |
+| Function | exact Zstandard blocks | 11 of 11 bench runs pass, byte for byte against the model | `signoff --only lock,design,bench` at commit 06fa94c |
 | Block interval at four lanes | at most 2,048 cycles | 826 cycles (text with matches), 1,826 paced at the delivery bound | bench `workload` and `paced` |
 | Build stage | at most 1,000 cycles | 646 cycles (RTL), 658 (cycle model) | bench probe, `model/zenc_cycles.py` |
 | Cells | about 50,000 | 109,444 (planned size corrected to about 110,000) | synth-02 |
@@ -29,7 +29,7 @@ The picture is the detailed placement of run place-03 (commit 2b87a72).
 | Static IR drop | at most 3% per rail | 0.57% estimated by the grid script | floorplan of synth-02 |
 | Cells outside the approved list | none in the routed database | not routed yet | open |
 | Scan | 17 chains, every chain shifts | 16 x 1,462 to 1,463 and 1 x 228 flops, 5,595 bits shifted with no error | `scripts/check_scan.sh` on the placed synth-02 database |
-| Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 15 of 20 | `signoff --only mutants` at commit fdb48a7 |
+| Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 15 of 20 | `signoff --only mutants` at commit 06fa94c |
 | Coverage | 90% of lines and branches | 99.2% and 98.0% | `signoff --only coverage`, bench of commit 2b87a72 |
 | Floorplan targets | utilization, aspect, pins, keep-outs, layers, chains | 92 items pass, 8 macro-orientation items open | `scripts/check_floorplan.tcl` on place-03 |
 
