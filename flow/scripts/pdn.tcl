@@ -53,10 +53,14 @@ puts [format "Grid: rail drop %.2f mV (%.2f %% of %.2f V) at that pitch" [expr {
 # Pairs of narrower straps are added over the macros that the regular
 # straps miss, and the regular straps' offset is searched so that each
 # added pair fits. pdngen drops a single strap given by -nets, and a strap
-# closer than 1.6 um to another one. Each pair starts with VSS.
+# closer than 1.6 um to another one. Each pair starts with VSS, at least
+# 0.4 um inside the macro's edge: a pair strap flush with a macro's west edge
+# made pdngen remove all 55 of that macro's VSS stacks (PDN-0195) once the
+# core stacks were narrowed.
 set strap_width 1.6
 set strap_spacing 2.4
 set pair_strap 0.8
+set pair_inset 0.4
 set clearance 1.6
 set core_x0 [expr { double([$core xMin]) / $dbu }]
 set core_x1 [expr { double([$core xMax]) / $dbu }]
@@ -68,7 +72,7 @@ foreach inst [find_macros] {
 }
 
 proc plan_straps { offset } {
-  global strap_width strap_spacing pair_strap clearance core_x0 core_x1 m9_pitch macro_spans
+  global strap_width strap_spacing pair_strap pair_inset clearance core_x0 core_x1 m9_pitch macro_spans
   set straps {}
   for { set x [expr { $core_x0 + $offset - $strap_width / 2 }] } { $x < $core_x1 } \
     { set x [expr { $x + $m9_pitch }] } {
@@ -90,7 +94,8 @@ proc plan_straps { offset } {
       continue
     }
     set placed 0
-    for { set x [expr { 0.08 * ceil($macro_x0 / 0.08) }] } { $x + 3 * $pair_strap <= $macro_x1 } \
+    for { set x [expr { 0.08 * ceil(($macro_x0 + $pair_inset) / 0.08) }] } \
+      { $x + 3 * $pair_strap + $pair_inset <= $macro_x1 } \
       { set x [expr { $x + 0.08 }] } {
       set clear 1
       foreach strap $straps {
@@ -144,8 +149,13 @@ foreach pair [lindex $plan 1] {
     -number_of_straps 1
   puts [format "Grid: M9 pair at x %.2f um over %s" $x $name]
 }
+# Each stack is two cuts wide, on the routing tracks of M3 to M7. Stacks as
+# wide as the strap (14 cuts, 1.5 um) closed about 40 vertical M3 tracks at
+# every rail under a strap, and detailed routing left thousands of M3 shorts
+# there (run route-01); two cuts close about four.
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114}
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 2 \
+  -ongrid {M3 M4 M5 M6 M7}
 
 # Macro grid
 # The macros' M4 supply pins run east-west, so the M9 pair over each macro
