@@ -95,6 +95,10 @@ export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_SCRIPTS)/grt_post.tcl
 export POST_DETAIL_ROUTE_TCL = $(FLOW_SCRIPTS)/drt_post.tcl
+# Bound the detailed router at 20 iterations, so that a route that stops
+# converging still writes its database for the ECO and the reports; route-01
+# took 25 to 44 minutes an iteration while its violations stood.
+export DETAILED_ROUTE_END_ITERATION = 20
 
 # Finish
 export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_pre.tcl
