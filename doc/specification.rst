@@ -273,7 +273,9 @@ The macros form a north band and the logic fills the south band and the channels
 * The core is 1.4 times as wide as it is high and starts at 52% utilization, counting the
   scan-swapped cells and the macros. Halos are 2 um, and 5 um on a macro's pin side.
 * Signals route on M1 to M7. Power straps are on M9, 40 um apart, with via stacks down to the M1
-  and M2 rails and a pair of straps over each macro for its M4 pins. The grid script derives the
+  and M2 rails and a pair of straps over each macro for its M4 pins. Each rail's stack is two cuts
+  wide, with its M3 to M7 pads on the routing tracks, so that it closes about four M3 tracks
+  rather than the strap's width. The grid script derives the
   pitch from the 3% drop budget (60 mW of logic, 3 mW per 256x128 macro and 1.5 mW per other
   macro), which allows up to 53 um, and estimates 0.57% of rail drop at 40 um.
 

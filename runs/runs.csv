@@ -20,3 +20,4 @@ route-01,RTL freeze (04d7fe8),detailed route (stopped),,,,0,12765,18828,130949,s
 grt-02,RTL freeze (04d7fe8),global route trial,,,,5,,,,adjustments 0.6 on M2 and M3; 0.35 on M4; 0.15 on M5 to M7; M2 and M3 demand 539k against 913k in grt-01; no repair
 grt-03,RTL freeze (04d7fe8),global route trial,,,,0,,,,adjustments 0.55 on M2 and M3; 0.3 on M4; 0.15 on M5 to M7; finished without GRT-0116; no repair; the route stage takes these
 drt-trial,RTL freeze (04d7fe8),detailed route trial (one iteration),,,,0,55088,,,grt-03 adjustments; iteration 0 left 55088 violations against 65531 in route-01; M3 shorts 8949 against 10600; stopped
+place-11,RTL freeze (04d7fe8),detail place,-304.7,-5665,-12.6,,,16806,106995,grid stacks two cuts wide on the routing tracks; pair straps 0.4 um inside their macros; no via removed; check_floorplan 99 passed 1 open (seq_buf1 2741 cells west and 2284 east)
