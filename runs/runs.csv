@@ -21,3 +21,4 @@ grt-02,RTL freeze (04d7fe8),global route trial,,,,5,,,,adjustments 0.6 on M2 and
 grt-03,RTL freeze (04d7fe8),global route trial,,,,0,,,,adjustments 0.55 on M2 and M3; 0.3 on M4; 0.15 on M5 to M7; finished without GRT-0116; no repair; the route stage takes these
 drt-trial,RTL freeze (04d7fe8),detailed route trial (one iteration),,,,0,55088,,,grt-03 adjustments; iteration 0 left 55088 violations against 65531 in route-01; M3 shorts 8949 against 10600; stopped
 place-11,RTL freeze (04d7fe8),detail place,-304.7,-5665,-12.6,,,16806,106995,grid stacks two cuts wide on the routing tracks; pair straps 0.4 um inside their macros; no via removed; check_floorplan 99 passed 1 open (seq_buf1 2741 cells west and 2284 east)
+cts-03,RTL freeze (04d7fe8),clock tree and repair,0.0,0,-42.2,,,18475,126151,on place-11; setup met at SS; hold left at -42.2 ps (SS) and -36.8 ps (FF) with TNS -441 and -1453 ps; 16314 hold buffers
