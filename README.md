@@ -8,13 +8,12 @@ list at 800 MHz, with 13 SRAM macros.
 
 **Status: not signed off.** The frozen RTL is placed, its clock trees are built and
 repaired, and it is globally routed without overflow, with setup and hold met at both corners on
-estimated parasitics. Detailed routing (run route-01) was stopped unconverged at 12,765
-violations, 7,710 of them M3 shorts that did not fall between iterations (the run's record gives
-the likely cause), so no GDS exists yet and no whole `signoff run` has judged the layout. The route stage now moves
-global-route demand off M2 and M3, which cut the first iteration's violations by 16% in a trial. The ECO
-stage, the hand-off views and `make signoff` are written, but the ECO sequence and the views script
-were tried only on a small design. Open items stand in
-`signoff/pending` and in the table below.
+estimated parasitics (run grt-04). The power grid's stacks are now two cuts wide on the routing
+tracks; with them the detailed router's first iteration left 31,163 violations and 283 M3 shorts,
+against 65,531 and 10,600 with the old strap-wide stacks, and three iterations took it to
+1,621 (run route-02, whose record gives the later figures). No whole `signoff run` has judged a
+routed layout yet, and the ECO stage and the views script were tried only on a small design.
+Open items stand in `signoff/pending` and in the table below.
 
 **RTL freeze.** The RTL is frozen at commit 04d7fe8. The die outline that the 52% starting
 utilization gives is 265.842 x 190.620 um (50,674.8 um2), with the core at 1.08 um inside it on
@@ -22,7 +21,8 @@ every side (263.682 x 188.460 um).
 
 ![placed layout: macros in the north band and along the south edge, M9 straps](runs/base_place.png)
 
-The picture is the detailed placement of run place-10, the frozen RTL. `make route_image` draws the
+The picture is the detailed placement of run place-11, the frozen RTL on the grid with two-cut
+stacks. `make route_image` draws the
 routed layout from the final GDS once one exists.
 
 ## Targets and results
@@ -32,12 +32,12 @@ routed layout from the final GDS once one exists.
 | Function | exact Zstandard blocks | 11 of 11 bench runs pass, byte for byte against the model | `signoff --only lock,design,bench` at the frozen RTL |
 | Block interval at four lanes | at most 2,048 cycles | 826 cycles (text with matches), 1,826 paced at the delivery bound | bench `workload` and `paced` |
 | Build stage | at most 1,000 cycles | 646 cycles (RTL), 658 (cycle model) | bench probe, `model/zenc_cycles.py` |
-| Cells | about 50,000 (at most 150,000 synthesized by the limits) | 109,556 synthesized; 130,949 after clock tree and repair | `signoff --only size`, runs cts-02 and grt-01 |
+| Cells | about 50,000 (at most 150,000 synthesized by the limits) | 109,556 synthesized; 128,075 after clock tree, global route and repair | `signoff --only size`, run grt-04 |
 | SLVT share | at most 25% | 4.4% of logic cells | `scripts/check_cells.tcl` on the clock-tree database, run cts-02 |
 | Die outline, 52% start, 1.4:1 | from the netlist | 265.842 x 190.620 um, core 263.682 x 188.460 um | floorplan of the frozen RTL |
-| Core clock, SS 0.63 V 100 C | 800 MHz | setup met at both corners after the tree and after global route, on estimated parasitics; not yet judged on the routed layout | runs cts-02, grt-01 |
-| Hold, SS and FF | no negative slack | met at both corners on global-route estimates (11.4 ps worst at FF) | run grt-01 |
-| Routing | M2 to M7, no overflow, no DRC | global route without overflow (20.5% of the resource); detailed routing stopped at 12,765 violations | runs grt-01, route-01 |
+| Core clock, SS 0.63 V 100 C | 800 MHz | setup met at both corners after the tree and after global route, on estimated parasitics; not yet judged on the routed layout | runs cts-03, grt-04 |
+| Hold, SS and FF | no negative slack | met at both corners on global-route estimates (10.8 ps worst at FF) | run grt-04 |
+| Routing | M2 to M7, no overflow, no DRC | global route without overflow (21.8% of the resource); detailed routing at 1,621 violations after three iterations | runs grt-04, route-02 |
 | Reset to `apb_pready` bound | 1.25 ns bound with the 4 ns APB budget | -2,819 ps at placement, no layout can meet both | place-04, open |
 | Static IR drop | at most 3% per rail | 0.57% estimated by the grid script; not yet measured by `signoff` | floorplan of synth-02 |
 | Cells outside the approved list | none in the routed database | none on the clock-tree database, but five SLVT long-wire buffers on the `clk` port's net, which the ECO stage swaps to LVT | `scripts/check_cells.tcl` on cts-02 |
@@ -45,7 +45,7 @@ routed layout from the final GDS once one exists.
 | Scan | 17 chains, every chain shifts | 16 x 1,462 to 1,463 and 1 x 228 flops; 5,593 bits shifted through all 17 chains with no error | `scripts/check_scan.sh` on the global-routed database of grt-01 |
 | Mutants | 85% of 30 and 70% of 20 | 29 of 30 and 15 of 20 | `signoff --only mutants` at the frozen RTL with the latest bench |
 | Coverage | 90% of lines and branches | 99.2% and 98.0% | `signoff --only coverage`, same run |
-| Floorplan targets | utilization, aspect, pins, keep-outs, layers, chains | 99 items pass, one macro-orientation item open | `scripts/check_floorplan.tcl` on place-10 |
+| Floorplan targets | utilization, aspect, pins, keep-outs, layers, chains | 99 items pass, one macro-orientation item open | `scripts/check_floorplan.tcl` on place-11 |
 
 ## Using it
 
