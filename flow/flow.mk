@@ -146,7 +146,7 @@ route_image: $(FLOW_ECO_RESULTS)/6_final.gds
 # Check that the floorplan check fails on each planted fault
 check_floorplan_faults: place
 	@mkdir -p $(FLOW_WORK)/faults
-	@for fault in macro pin chain; do \
+	@for fault in macro pin chain layer; do \
 	  echo "check_floorplan_faults: planting a $$fault fault"; \
 	  FAULT=$$fault FAULT_IN=$(FLOW_RESULTS)/3_place.odb FAULT_OUT=$(FLOW_WORK)/faults/$$fault.odb \
 	    openroad -exit -no_splash -no_init -threads 8 $(FLOW_ROOT)/tests/faults/floorplan_fault.tcl \

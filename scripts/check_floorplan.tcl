@@ -72,6 +72,9 @@ foreach inst [$block getInsts] {
   set area [expr { [um [$master getWidth]] * [um [$master getHeight]] }]
   if { [$master getType] eq "BLOCK" } {
     set macro_area [expr { $macro_area + $area }]
+  } elseif { [$master getType] eq "CORE_SPACER" } {
+    # Fill cells of the routed layout take no logic area
+    continue
   } else {
     set cell_area [expr { $cell_area + $area }]
   }
@@ -80,7 +83,7 @@ set core_area [expr { [um [$core dx]] * [um [$core dy]] }]
 set utilization [expr { 100 * ($cell_area + $macro_area) / $core_area }]
 set target [dict get $settings CORE_TARGET_UTILIZATION]
 result [expr { $utilization >= $target - 1.0 && $utilization <= $target + 6.0 }] utilization \
-  [format "%.2f %% of %.0f um2 (target %s %%, placed band %.0f to %.0f %%)" $utilization $core_area \
+  [format "%.2f %% of %.0f um2, fill excluded (target %s %%, placed band %.0f to %.0f %%)" $utilization $core_area \
     $target [expr { $target - 1.0 }] [expr { $target + 6.0 }]]
 
 # Aspect
@@ -322,8 +325,14 @@ foreach net [$block getNets] {
   if { $wire eq "NULL" } {
     continue
   }
-  foreach shape [$wire getShapes] {
-    if { ![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > 7 } {
+  # Walk the wire's encoding: each path point, junction and via names the
+  # layer it lies on.
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while { [set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
+    if { $opcode in [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION \
+        $odb::dbWireDecoder_SHORT $odb::dbWireDecoder_POINT $odb::dbWireDecoder_VIA \
+        $odb::dbWireDecoder_TECH_VIA] && [[$decoder getLayer] getRoutingLevel] > 7 } {
       incr high_wires
     }
   }

@@ -11,9 +11,10 @@ top = layout.top_cell()
 print(f"Image: read {gds_file}, {top.name}")
 
 # Show the routing layers and the power grid, each in its own colour
-# The ASAP7 GDS numbers M2 to M9 as layers 20, 30, 40, 50, 60, 70, 80 and
-# 90. M1, inside the cells, is left out.
-colours = {20: 0xff6060, 30: 0x60c060, 40: 0xc0a020, 50: 0xa040c0,
+# The ASAP7 GDS numbers M3 to M9 as layers 30, 40, 50, 60, 70, 80 and 90.
+# M1 and M2 carry the rails every 0.27 um and would cover the core at this
+# scale, so they are left out.
+colours = {30: 0x60c060, 40: 0xc0a020, 50: 0xa040c0,
            60: 0x20b0b0, 70: 0xe07020, 80: 0x8080ff, 90: 0xffb0b0}
 view = pya.LayoutView()
 index = view.create_layout(True)

@@ -1,6 +1,6 @@
 # Floorplan fault
 
-# Run: FAULT=macro|pin|chain FAULT_IN=placed.odb FAULT_OUT=copy.odb openroad -exit floorplan_fault.tcl
+# Run: FAULT=macro|pin|chain|layer FAULT_IN=placed.odb FAULT_OUT=copy.odb openroad -exit floorplan_fault.tcl
 
 read_db $::env(FAULT_IN)
 set block [ord::get_db_block]
@@ -55,6 +55,25 @@ switch $::env(FAULT) {
         break
       }
     }
+  }
+  layer {
+    # Give one signal net a 10 um wire on M8, above the signal layers
+    set tech [[ord::get_db] getTech]
+    set net [[$block findBTerm {lit_data[0]}] getNet]
+    set wire [$net getWire]
+    if { $wire eq "NULL" } {
+      set wire [odb::dbWire_create $net]
+    }
+    set core [$block getCoreArea]
+    set x [expr { [$core xMin] + 20 * $dbu }]
+    set y [expr { [$core yMin] + 20 * $dbu }]
+    set encoder [odb::dbWireEncoder]
+    $encoder append $wire
+    $encoder newPath [$tech findLayer M8] ROUTED
+    $encoder addPoint $x $y
+    $encoder addPoint [expr { $x + 10 * $dbu }] $y
+    $encoder end
+    puts "Fault: a 10 um M8 wire on net [$net getName]"
   }
   default {
     error "unknown fault $::env(FAULT)"
