@@ -24,3 +24,4 @@ place-11,RTL freeze (04d7fe8),detail place,-304.7,-5665,-12.6,,,16806,106995,gri
 cts-03,RTL freeze (04d7fe8),clock tree and repair,0.0,0,-42.2,,,18475,126151,on place-11; setup met at SS; hold left at -42.2 ps (SS) and -36.8 ps (FF) with TNS -441 and -1453 ps; 16314 hold buffers
 grt-04,RTL freeze (04d7fe8),global route and repair,0.0,0,10.8,0,,18625,128075,on cts-03 with the committed adjustments; zero overflow (21.8% of the resource; M2 45% and M3 47%); 1797 hold buffers; setup and hold met at both corners on global-route estimates; 48 min
 route-02,RTL freeze (04d7fe8),detailed route,,,,0,0,18625,128075,on grt-04 with two-cut grid stacks; 31163 then 2966 then 1621 then 8 then 0 violations; M3 shorts 283 after iteration 0 against 10600 in route-01; no antenna violation; 3 h 26 min; peak 42.3 GB
+finish-01,RTL freeze (04d7fe8),finish and GDS,,,,0,0,18625,128075,fill and final report on route-02; flow IR report with default activity (155 mW): average drop 1.5% and worst 15.3% (VDD) and 22.6% (VSS); own checks: floorplan 100 passed; scan 5593 bits PASS; five SLVT buffers on the clk net fail the cell check
