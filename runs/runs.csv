@@ -25,3 +25,4 @@ cts-03,RTL freeze (04d7fe8),clock tree and repair,0.0,0,-42.2,,,18475,126151,on 
 grt-04,RTL freeze (04d7fe8),global route and repair,0.0,0,10.8,0,,18625,128075,on cts-03 with the committed adjustments; zero overflow (21.8% of the resource; M2 45% and M3 47%); 1797 hold buffers; setup and hold met at both corners on global-route estimates; 48 min
 route-02,RTL freeze (04d7fe8),detailed route,,,,0,0,18625,128075,on grt-04 with two-cut grid stacks; 31163 then 2966 then 1621 then 8 then 0 violations; M3 shorts 283 after iteration 0 against 10600 in route-01; no antenna violation; 3 h 26 min; peak 42.3 GB
 finish-01,RTL freeze (04d7fe8),finish and GDS,,,,0,0,18625,128075,fill and final report on route-02; flow IR report with default activity (155 mW): average drop 1.5% and worst 15.3% (VDD) and 22.6% (VSS); own checks: floorplan 100 passed; scan 5593 bits PASS; five SLVT buffers on the clk net fail the cell check
+signoff-01,RTL freeze (04d7fe8),sign-off on finish-01,-2943,,-2.7,0,56,18625,128075,whole signoff run in every mode before any ECO: FAIL with 22 checks passed; setup met but for the apb_presetn to apb_pready limit conflict; 7 FF hold endpoints; 33 slew pins; VDD drop 3.04%; 56 sampled M7.W.2 markers; rtl check differs at 2139 registers; power 79.5 mW

@@ -6,24 +6,30 @@ prices every literal and sequence mode, builds the Huffman and FSE tables and se
 Zstandard block on a 128-bit stream. It is hardened as one flat block on ASAP7 with a restricted cell
 list at 800 MHz, with 13 SRAM macros.
 
-**Status: not signed off.** The frozen RTL is placed, its clock trees are built and
-repaired, and it is globally routed without overflow, with setup and hold met at both corners on
-estimated parasitics (run grt-04). The power grid's stacks are now two cuts wide on the routing
-tracks; with them the detailed router's first iteration left 31,163 violations and 283 M3 shorts,
-against 65,531 and 10,600 with the old strap-wide stacks, and three iterations took it to
-1,621 (run route-02, whose record gives the later figures). No whole `signoff run` has judged a
-routed layout yet, and the ECO stage and the views script were tried only on a small design.
-Open items stand in `signoff/pending` and in the table below.
+**Status: not signed off.** The frozen RTL is routed to a GDS with no violation left by the
+detailed router (run route-02), and one whole `signoff run` in every mode (`func`, `shift`,
+`capture`) at every corner has judged that layout before any ECO (run signoff-01, with
+`-D layout=base`). Setup meets in every mode at every corner on the extracted layout at 800 MHz,
+except the one reset-to-`apb_pready` path where the limits conflict. What it fails is listed in
+`signoff/pending` with its figures and in the table below: 7 hold endpoints by at most 2.7 ps at
+FF, 33 pins over the slew limit by at most 11 ps, one pin over its capacitance limit, 12 scan
+ports without a port buffer, one register's clock slew at TT (61.5 ps against 60), the static drop
+on VDD (3.04% against 3%), 56 sampled markers of M7's maximum width where the macros' supply stacks
+meet the M9 straps, and the `rtl` check, which finds the final netlist apart from the RTL at 2,139
+registers and one output while the bench passes on both netlists (not investigated yet). The run
+wrote `runs/signoff.csv` with `--record`. The ECO stage,
+written for such last misses, has not run on this layout, so five SLVT buffers on the `clk` net
+also stand. The power grid's stacks are two cuts wide on the routing tracks: with the old
+strap-wide stacks detailed routing had stopped unconverged (route-01).
 
 **RTL freeze.** The RTL is frozen at commit 04d7fe8. The die outline that the 52% starting
 utilization gives is 265.842 x 190.620 um (50,674.8 um2), with the core at 1.08 um inside it on
 every side (263.682 x 188.460 um).
 
-![placed layout: macros in the north band and along the south edge, M9 straps](runs/base_place.png)
+![routed layout: M3 to M7 wires, M9 straps and the 13 macros](runs/route_final.png)
 
-The picture is the detailed placement of run place-11, the frozen RTL on the grid with two-cut
-stacks. `make route_image` draws the
-routed layout from the final GDS once one exists.
+The picture is the finished GDS of run route-02 (finish-01), drawn by `flow/scripts/gds_image.py`
+with M3 to M9 shown; `runs/base_place.png` is the placement of run place-11.
 
 ## Targets and results
 
@@ -33,19 +39,22 @@ routed layout from the final GDS once one exists.
 | Block interval at four lanes | at most 2,048 cycles | 826 cycles (text with matches), 1,826 paced at the delivery bound | bench `workload` and `paced` |
 | Build stage | at most 1,000 cycles | 646 cycles (RTL), 658 (cycle model) | bench probe, `model/zenc_cycles.py` |
 | Cells | about 50,000 (at most 150,000 synthesized by the limits) | 109,556 synthesized; 128,075 after clock tree, global route and repair | `signoff --only size`, run grt-04 |
-| SLVT share | at most 25% | 4.4% of logic cells | `scripts/check_cells.tcl` on the clock-tree database, run cts-02 |
+| SLVT share | at most 25% | 4.4% of logic cells (5,690 of 128,075) | `scripts/check_cells.tcl` on the finished layout, finish-01 |
 | Die outline, 52% start, 1.4:1 | from the netlist | 265.842 x 190.620 um, core 263.682 x 188.460 um | floorplan of the frozen RTL |
-| Core clock, SS 0.63 V 100 C | 800 MHz | setup met at both corners after the tree and after global route, on estimated parasitics; not yet judged on the routed layout | runs cts-03, grt-04 |
-| Hold, SS and FF | no negative slack | met at both corners on global-route estimates (10.8 ps worst at FF) | run grt-04 |
-| Routing | M2 to M7, no overflow, no DRC | global route without overflow (21.8% of the resource); detailed routing at 1,621 violations after three iterations | runs grt-04, route-02 |
-| Reset to `apb_pready` bound | 1.25 ns bound with the 4 ns APB budget | -2,819 ps at placement, no layout can meet both | place-04, open |
-| Static IR drop | at most 3% per rail | 0.57% estimated by the grid script; not yet measured by `signoff` | floorplan of synth-02 |
-| Cells outside the approved list | none in the routed database | none on the clock-tree database, but five SLVT long-wire buffers on the `clk` port's net, which the ECO stage swaps to LVT | `scripts/check_cells.tcl` on cts-02 |
+| Core clock, SS 0.63 V 100 C | 800 MHz | setup met in every mode at SS, TT and FF on the extracted routed layout, but for the reset-to-`apb_pready` path below | signoff-01 |
+| Hold, SS and FF | no negative slack | 7 of 48,574 endpoints miss at FF, worst -2.7 ps (`u_input.lb_wdata[31]` into `lit_buf1`), in every mode; met at SS and TT | signoff-01 |
+| Slew, capacitance, port buffers | within Liberty's and the SDC's limits; a buffer at every port | 33 pins over the slew limit at SS (worst 0.331 ns for 0.32), one pin over its capacitance at FF (23.63 fF for 23.04), 12 scan ports meet logic with no buffer, one register's clock slew 61.5 ps for 60 at TT | signoff-01 |
+| Routing | M2 to M7, no overflow, no DRC | global route without overflow (21.8% of the resource); detailed routing ends with no violation and no antenna violation | runs grt-04, route-02 |
+| DRC | no marker beyond a stock block's | 56 markers of M7.W.2 (M7 wider than 640 nm) in the sampled windows, at the macros' supply stacks | signoff-01 |
+| Netlist against RTL | equal by proof or random cycles | final equals synthesized (`equiv`), and the bench passes on both netlists (`gatesim`); `rtl` finds 2,139 of 23,587 registers, 1 of 177 outputs and 192 macro inputs apart, not investigated | signoff-01 |
+| Reset to `apb_pready` bound | 1.25 ns bound with the 4 ns APB budget | -2,943 ps at SS on the routed layout; no layout can meet both | signoff-01, open |
+| Static IR drop | at most 3% per rail | VDD 3.04% (19.1 mV, south of `seq_buf1`), VSS within the limit | signoff-01 |
+| Cells outside the approved list | none in the routed database | none outside the list, but five SLVT long-wire buffers on the `clk` port's net fail the clock-cell rule; the ECO stage that swaps them has not run | `scripts/check_cells.tcl` on the finished layout, finish-01 |
 | Port registers | within 62.5 ps of the mean clock arrival | eight skid-control registers of `u_input` at +111 to +117 ps on the clock-tree database, which the ECO stage moves to within 18 ps | runs cts-02 |
-| Scan | 17 chains, every chain shifts | 16 x 1,462 to 1,463 and 1 x 228 flops; 5,593 bits shifted through all 17 chains with no error | `scripts/check_scan.sh` on the global-routed database of grt-01 |
+| Scan | 17 chains, every chain shifts | 16 x 1,462 to 1,463 and 1 x 228 flops; 5,593 bits shifted through all 17 chains with no error | `scripts/check_scan.sh` on the finished layout, finish-01 |
 | Mutants | 85% of 30 and 70% of 20 | 29 of 30 and 15 of 20 | `signoff --only mutants` at the frozen RTL with the latest bench |
 | Coverage | 90% of lines and branches | 99.2% and 98.0% | `signoff --only coverage`, same run |
-| Floorplan targets | utilization, aspect, pins, keep-outs, layers, chains | 99 items pass, one macro-orientation item open | `scripts/check_floorplan.tcl` on place-11 |
+| Floorplan targets | utilization, aspect, pins, keep-outs, layers, chains | 100 items pass on the finished layout; on the placed database the `seq_buf1` pin item is open | `scripts/check_floorplan.tcl` on finish-01 and place-11 |
 
 ## Using it
 
