@@ -52,6 +52,9 @@ FLOW_FINISH_INPUTS = $(FLOW_STAMPS)/route.sha $(FLOW_SDC) \
   $(addprefix $(FLOW_SCRIPT_DIR)/,final_pre.tcl)
 FLOW_ECO_INPUTS = $(FLOW_STAMPS)/finish.sha $(FLOW_SDC) \
   $(addprefix $(FLOW_SCRIPT_DIR)/,eco.tcl clock_eco.tcl stage_report.tcl final_pre.tcl)
+FLOW_ECO_SETUP_INPUTS = $(FLOW_STAMPS)/eco.sha $(FLOW_SDC) \
+  $(FLOW_ROOT)/build/celllist/approved.txt \
+  $(addprefix $(FLOW_SCRIPT_DIR)/,eco_setup.tcl clock_eco.tcl final_pre.tcl)
 FLOW_ECO_RESULTS = $(FLOW_RESULTS)_eco
 
 # Stage run
@@ -84,7 +87,7 @@ cts: $(FLOW_STAMPS)/cts.sha
 grt: $(FLOW_STAMPS)/grt.sha
 route: $(FLOW_STAMPS)/route.sha
 finish: $(FLOW_STAMPS)/finish.sha
-eco: $(FLOW_STAMPS)/eco.sha
+eco: $(FLOW_STAMPS)/eco_setup.sha
 
 $(FLOW_STAMPS)/synth.sha: FORCE
 	$(call flow_stage,synth,$(FLOW_SYNTH_INPUTS),$(FLOW_RESULTS)/1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth,DONT_USE_CELLS="$(FLOW_DONT_USE_SYNTH)",Floorplan)
@@ -117,16 +120,30 @@ $(FLOW_STAMPS)/finish.sha: $(FLOW_STAMPS)/route.sha FORCE
 	$(call flow_stage,finish,$(FLOW_FINISH_INPUTS),$(FLOW_RESULTS)/6_final.gds,do-finish do-gds,DONT_USE_CELLS="$(FLOW_DONT_USE)",ECO)
 
 # ECO on the routed database
-# The ECO reads the finished layout, repairs what is left on extracted
-# parasitics, reroutes the touched nets and writes a layout of its own, which
-# the final report and the GDS merge then take as their input.
+# The ECO reads the finished layout, repairs slew, load, hold and port skew on
+# extracted parasitics, reroutes the touched nets and writes a layout of its
+# own. The setup ECO then swaps cells on the paths that still miss setup for
+# faster ones of the same footprint, in a session of its own that neither
+# places nor routes, and its layout goes to the final report and the GDS
+# merge.
 $(FLOW_STAMPS)/eco.sha: $(FLOW_STAMPS)/finish.sha FORCE
 	@mkdir -p $(FLOW_ECO_RESULTS)
 	@cp $(FLOW_RESULTS)/6_final.odb $(FLOW_ECO_RESULTS)/6_eco_in.odb
 	@cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_ECO_RESULTS)/6_eco_in.sdc
 	@cp $(FLOW_RESULTS)/6_final.spef $(FLOW_ECO_RESULTS)/6_eco_in.spef
-	$(call flow_stage,eco,$(FLOW_ECO_INPUTS),$(FLOW_ECO_RESULTS)/6_final.gds,run do-6_report do-gds,DONT_USE_CELLS="$(FLOW_DONT_USE)" FLOW_VARIANT=$(FLOW_RUN)_eco RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco,End)
+	$(call flow_stage,eco,$(FLOW_ECO_INPUTS),$(FLOW_ECO_RESULTS)/6_eco_out.odb,run,DONT_USE_CELLS="$(FLOW_DONT_USE)" FLOW_VARIANT=$(FLOW_RUN)_eco RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco,End)
 	@grep "^eco:" $(FLOW_WORK)/logs/asap7/kilkee_zenc/$(FLOW_RUN)_eco/6_eco.log
+
+# Setup ECO settings (ps): endpoints under the margin are mended; hold through
+# a swapped cell stays at or above the floor; at most the limit of swaps. The
+# margin covers the 0.1 ps by which the ECO's extraction and sign-off's
+# differed on release-01 (eco-03 and signoff-03 both read -3.5 ps at SS).
+FLOW_ECO_SETUP_ARGS = ECO_SETUP_MARGIN=5 ECO_SETUP_HOLD_FLOOR=5 ECO_SETUP_SWAP_LIMIT=200 \
+  ECO_SETUP_APPROVED=$(FLOW_ROOT)/build/celllist/approved.txt
+
+$(FLOW_STAMPS)/eco_setup.sha: $(FLOW_STAMPS)/eco.sha FORCE
+	$(call flow_stage,eco_setup,$(FLOW_ECO_SETUP_INPUTS),$(FLOW_ECO_RESULTS)/6_final.gds,run do-6_report do-gds,DONT_USE_CELLS="$(FLOW_DONT_USE)" FLOW_VARIANT=$(FLOW_RUN)_eco RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/eco_setup.tcl RUN_LOG_NAME_STEM=6_eco_setup $(FLOW_ECO_SETUP_ARGS),End)
+	@grep "^eco_setup:" $(FLOW_WORK)/logs/asap7/kilkee_zenc/$(FLOW_RUN)_eco/6_eco_setup.log
 
 # Floorplan and scan check on the placed database
 check_floorplan: place

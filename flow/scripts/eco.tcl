@@ -205,11 +205,12 @@ eco_slack after
 # on release-01 the GDS streamed from that rewrite lacked 31 M2 shapes of the
 # database, which sign-off's lvs check failed (signoff-03); the finished
 # layout passed it. The SDC is still this session's, without the hold
-# uncertainty of the memory clock pins.
+# uncertainty of the memory clock pins. The setup ECO (eco_setup.tcl) reads
+# both.
 if { [llength $changed] == 0 } {
   puts "eco: no cell changed; the finished layout is written through unchanged"
-  file copy -force $::env(RESULTS_DIR)/6_eco_in.odb $::env(RESULTS_DIR)/6_1_fill.odb
+  file copy -force $::env(RESULTS_DIR)/6_eco_in.odb $::env(RESULTS_DIR)/6_eco_out.odb
 } else {
-  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  orfs_write_db $::env(RESULTS_DIR)/6_eco_out.odb
 }
-orfs_write_sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+orfs_write_sdc $::env(RESULTS_DIR)/6_eco_out.sdc
