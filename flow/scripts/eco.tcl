@@ -190,6 +190,26 @@ check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 filler_placement $::env(FILL_CELLS)
 global_connect
 
+# Write the layout
+# When the repair changed no cell, the finished layout goes through as it
+# came. Otherwise it is written before the extraction below: extraction
+# orders every net's wires anew in the database (a session that only read
+# the release run's finished layout and extracted it wrote its DEF in
+# 1,041,500 lines against 2,978,915), and on release-01 the GDS streamed
+# from a database written after it lacked 31 M2 shapes, which sign-off's lvs
+# check failed (signoff-03), while the finished layout passed. Whether this
+# session's global routing rewrites wires too has not been probed. The SDC
+# is this session's, without the hold uncertainty of the memory clock pins.
+# The setup ECO (eco_setup.tcl) reads the layout, the SDC and the
+# extraction.
+if { [llength $changed] == 0 } {
+  puts "eco: no cell changed; the finished layout is written through unchanged"
+  file copy -force $::env(RESULTS_DIR)/6_eco_in.odb $::env(RESULTS_DIR)/6_eco_out.odb
+} else {
+  orfs_write_db $::env(RESULTS_DIR)/6_eco_out.odb
+}
+orfs_write_sdc $::env(RESULTS_DIR)/6_eco_out.sdc
+
 # Report after, on fresh parasitics, read for each corner
 # One read annotates only the first corner, which leaves fast-corner hold off.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -198,19 +218,3 @@ write_spef $spef
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 eco_slack after
-
-# Write the layout
-# When the repair changed no cell, the finished layout goes through as it
-# came. This session's global routes and fill rewrite every net's wires, and
-# on release-01 the GDS streamed from that rewrite lacked 31 M2 shapes of the
-# database, which sign-off's lvs check failed (signoff-03); the finished
-# layout passed it. The SDC is still this session's, without the hold
-# uncertainty of the memory clock pins. The setup ECO (eco_setup.tcl) reads
-# both.
-if { [llength $changed] == 0 } {
-  puts "eco: no cell changed; the finished layout is written through unchanged"
-  file copy -force $::env(RESULTS_DIR)/6_eco_in.odb $::env(RESULTS_DIR)/6_eco_out.odb
-} else {
-  orfs_write_db $::env(RESULTS_DIR)/6_eco_out.odb
-}
-orfs_write_sdc $::env(RESULTS_DIR)/6_eco_out.sdc

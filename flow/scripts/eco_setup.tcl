@@ -5,10 +5,10 @@
 # twins (RVT to LVT, LVT to SLVT). The kit draws the twins with the same
 # outline and the same pin shapes, and differing only in their threshold
 # implant layer, so no cell moves, no wire changes and the extraction of the
-# nets stays as it was; the session neither places nor routes. A database
-# read and written again in such a session gives the same DEF line for line
-# (probe of the release run's finished layout), so the wires that passed lvs
-# and drc go to the GDS as they are.
+# nets stays as it was; the session neither places, routes nor extracts. A
+# database read and written again in such a session gives the same DEF line
+# for line (probe of the release run's finished layout), so the wires that
+# passed lvs and drc go to the GDS as they are.
 #
 # Only combinational cells off the clock networks are swapped, to twins on
 # the approved list and off the don't-use list. A swap stays only if the
@@ -44,12 +44,13 @@ proc eco_setup_violators { label } {
   return $count
 }
 
-# Extract the layout as it comes, and read the extraction for each corner
-# One read annotates only the first corner.
+# Read the ECO's extraction of this layout for each corner
+# One read annotates only the first corner. The session does not extract:
+# extraction orders every net's wires anew in the database, and a database
+# written after it (eco_setup-01: its DEF wrote the nets in 1,041,500 lines
+# against the finished layout's 2,978,915) no longer gives the finished GDS.
 set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-set spef $::env(RESULTS_DIR)/6_eco_setup.spef
-write_spef $spef
+set spef $::env(RESULTS_DIR)/6_eco.spef
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 eco_setup_slack before
