@@ -50,3 +50,9 @@ eco-03,ebc0d9f (RTL 04d7fe8),ECO on the finished layout,,,2.3,0,0,18855,131779,r
 lvs-01,ebc0d9f (RTL 04d7fe8),sign-off lvs on finish-03,,,,,,18855,131779,signoff --only lvs -D layout=base: PASS 7 of 7 items; the ECO copy judged by signoff-03 lacks 31 M2 shapes in its GDS
 drc-01,ebc0d9f (RTL 04d7fe8),sign-off drc on finish-03,,,,,0,18855,131779,signoff --only drc -D layout=base: PASS 3 of 3 items on 108 of 540 windows; the ECO copy failed M2.S.6 M3.S.6 V1.M2.EN.2 V1.S.3 and gds/wires in signoff-03
 signoff-03,ebc0d9f (RTL 04d7fe8),whole sign-off on the ECO copy,-3.5,-3.5,2.3,,,18855,131779,make signoff of the release run with --record on eco-03; SIGNOFF FAIL with 21 checks passing; failed routing (9203 markers) drc (M2.S.6 M3.S.6 V1.M2.EN.2 V1.S.3) and lvs (31 M2 shapes missing from the GDS) on the ECO copy; slack (setup -3.5 ps at one memory write-data pin in func at SS); clocks only on a stale pending row; hold and port skew pass; drop VDD 1.75% VSS 1.82%; power 79.7 mW; record written to runs/signoff.csv; 80 min
+eco-04,8a83ff8,ECO on the finished layout,-3.5,-3.5,2.3,,,18855,131779,checkout with synth-04 to finish-03 taken over (inputs unchanged); the same extraction as eco-03; 0 cells changed; the finished layout written through as 6_eco_out
+eco_setup-01,8a83ff8,setup ECO on eco-04,11.9,0,2.3,,,18855,131779,two RVT-to-LVT OA211x2 swaps (wd_in[78] -3.5 to 15.9 ps; wd_in[82] 1.7 to 23.4 ps); the session extracted before writing and its DEF came out in 1041500 lines against 2978915; layout not used; first start stopped on a stale path end
+eco-05,2675d07,ECO on the finished layout,-3.5,-3.5,2.3,,,18855,131779,make signoff of signoff-04 in the checkout (synth-04 to finish-03 taken over); the layout is written before the closing extraction; 0 cells changed and the finished layout written through; 8 min
+eco_setup-02,2675d07,setup ECO on eco-05,11.9,0,2.3,,,18855,131779,reads the ECO's SPEF and does not extract; the same two RVT-to-LVT OA211x2 swaps as eco_setup-01; 0 slew cap or fanout violators before and after; its DEF differs from the finished layout's in those two component lines only; 9 min plus final report and GDS
+signoff-04,2675d07,whole sign-off on eco_setup-02,11.9,0,2.3,,,18855,131779,make signoff with --record; SIGNOFF FAIL with 23 checks passing; routing drc lvs and slack fail only on their pending rows (nothing fails under them: remove the row); rtl open (tool row: mf_valid and 2005 of 23721 registers); setup 11.9 ps and hold 2.3 ps; 49 min for signoff run and 1 h 21 min for make signoff
+views-02,2675d07,hand-off views of eco_setup-02,,,,,,18855,131779,make views on the setup ECO's layout; Liberty LEF and SDC views the same byte for byte as views-01; netlist differs in two cell masters; about 11 min

@@ -12,8 +12,8 @@ kilkee_zenc,exceptions,23
 kilkee_zenc,hold_slack_ns,0.002311
 kilkee_zenc,max_delays_ns,11.25
 kilkee_zenc,period_ns,1.25
-kilkee_zenc,power_mw,79.6782
-kilkee_zenc,setup_slack_ns,-0.003455
+kilkee_zenc,power_mw,79.6783
+kilkee_zenc,setup_slack_ns,0.011913
 kilkee_zenc,synth_cells,109113
 kilkee_zenc,timed_endpoints,146252
 kilkee_zenc,wire_length_um,723997
