@@ -21,7 +21,8 @@ done
 # Rename both tops so that the wrapper can take the name kilkee_zenc
 echo "rtl_replay: copying the RTL top and $netlist into $out"
 sed 's/^module kilkee_zenc$/module zenc_replay_rtl/' rtl/kilkee_zenc.sv > "$out/zenc_replay_rtl.sv"
-sed 's/^module kilkee_zenc(/module zenc_replay_netlist(/' "$netlist" > "$out/netlist.v"
+# Yosys writes "module kilkee_zenc(", OpenROAD "module kilkee_zenc ("
+sed 's/^module kilkee_zenc *(/module zenc_replay_netlist(/' "$netlist" > "$out/netlist.v"
 if [ "$(grep -c '^module zenc_replay_rtl$' "$out/zenc_replay_rtl.sv")" != 1 ] ||
    [ "$(grep -c '^module zenc_replay_netlist(' "$out/netlist.v")" != 1 ]; then
   echo "rtl_replay: FAIL, a top module was not renamed"

@@ -162,6 +162,10 @@ def main():
     instances = read_instances(netlist)
     ranges = read_rtl(tree, top)
     print("replay_points: %d instances in %s, %d RTL variables" % (len(instances), netlist, len(ranges)))
+    # A netlist that this reader cannot parse (OpenROAD's writer puts the
+    # first pin on the cell's line) would leave nothing to compare.
+    if not instances or not any("DFF" in cell for cell, _, _ in instances):
+        sys.exit("replay_points: FAIL, no instance or no register read from %s" % netlist)
 
     # Trace each gated clock to its port
     gate_source = {pins["GCLK"]: pins["CLK"] for cell, _, pins in instances if cell.startswith("ICG")}
