@@ -5,14 +5,14 @@ Kilkee-ZENC is one flat hard block on ASAP7 that sits between the match finder a
 consumer of one compression engine. Both neighbors connect on the north edge, and the APB bus,
 clocks, resets and scan connect on the east edge. The die is 265.842 x 190.620 um (50,674.8 um2),
 with the core 1.08 um inside it on every side. Release 1.0 is handed over as the views below, built
-by ``make views`` from the finished layout of the release run.
+by ``make views`` from the final layout.
 
-The figures on this page name the run that produced them. Release 1.0 is the finished layout of the
-release run (release-01: ``make signoff`` from a clean checkout of commit ebc0d9f), routed as
-route-04 and finished as finish-03. The ECO stage of that run (eco-03) changed no cell and no net;
-the sign-off run signoff-03 judged the ECO's copy of the layout, whose GDS lacks 31 M2 shapes, and
-the finished layout passes the check that found them (lvs-01). The views below are those of the
-finished layout (views-01).
+The figures on this page name the run that produced them. Release 1.0 is the final layout of run
+signoff-05: the finished layout of the release run (release-01: ``make signoff`` from a clean
+checkout of commit ebc0d9f, routed as route-04 and finished as finish-03), to which the setup ECO
+(eco_setup-02) swapped two ``OA211x2`` cells for their LVT twins of the same outline and pin
+shapes; no cell moved and no wire changed. The views below are those of that layout (views-02);
+its Liberty models, LEF and SDC views are byte for byte those of the finished layout (views-01).
 
 Hand-off views
 --------------
@@ -141,11 +141,12 @@ The constraints carry two kinds of exception:
   This bounds the assertion through the reset synchronizer and the gates that force the valid and
   ready outputs low. The path from ``apb_presetn`` to ``apb_pready`` is bounded by one APB period
   (10,000 ps) instead, in every mode, because that port also carries the 4 ns APB output budget,
-  which one core period cannot hold. Sign-off run signoff-03 meets every
+  which one core period cannot hold. Sign-off run signoff-05 meets every
   bound of both kinds.
 
 The models place the block's clock insertion on the clock pins, and give the reset arcs. The
-figures below are those of the views built from the release layout (finish-03, run views-01), at a
+figures below are those of the views built from the finished layout (finish-03, run views-01), the
+same byte for byte as those of the final layout (views-02), at a
 5.76 fF load, rise then fall.
 
 ========================================== ========== ==========
@@ -197,7 +198,7 @@ The stated throughput, one 4 KiB block every 2,048 cycles at four Huffman lanes,
 the match finder delivers each block within 1,816 cycles of its first word being accepted. Intake
 and the rest of the pipeline then fit in two block intervals. The bench's ``paced`` run, whose
 source takes exactly that long for each block, measures 1,826 cycles a block, and its full-rate
-``workload`` run 826 cycles (the bench of signoff-03). A slower match finder lowers the block rate and corrupts
+``workload`` run 826 cycles (the bench of signoff-05). A slower match finder lowers the block rate and corrupts
 nothing. The block is built with four lanes. At two lanes the bound would be 2,840 cycles.
 
 Output blocks
@@ -222,7 +223,7 @@ Scan
 Every flop but the four reset-synchronizer flops is a scan flop, stitched by location into 17
 chains. Chains 0 to 15 are clocked by ``clk`` and chain 16 by ``apb_pclk``. The lengths below are
 those of the stitching report of the release run's placement (place-13), and ``scripts/check_scan.sh``
-found the same lengths when it traced the ECO's copy of the final layout (eco-03).
+found the same lengths when it traced the final layout (signoff-05).
 
 ================================= ============ ==========
 Chains                            Clock        Flops each
@@ -237,7 +238,7 @@ run both clocks at 100 MHz, driving and sampling the scan ports 3 ns after the e
 opens every clock gate. To capture, you lower ``scan_en`` and keep ``scan_mode`` high. The scan
 flops have inverting outputs, so a chain of L flops returns each ``scan_in`` bit L cycles later,
 inverted when L is odd. The longest chain loads in 1,462 cycles (14.6 us). ``check_scan.sh``
-shifted 5,589 bits through all 17 chains of the final layout with no error (eco-03), with both clocks driven from one 100 MHz
+shifted 5,589 bits through all 17 chains of the final layout with no error (signoff-05), with both clocks driven from one 100 MHz
 source. No scan DEF is delivered, and the chains can be traced in the netlist from each
 ``scan_in`` to its ``scan_out``.
 
@@ -259,17 +260,15 @@ the SS supply of 0.63 V, with the activity of the bench's sustained workload.
 ======== ==================== ============================ ===================== ==========
 Rail     Block's drop         Place                        Left of 3% for you    Run
 ======== ==================== ============================ ===================== ==========
-``VDD``  1.75% (11.0 mV)      107.1, 165.5 um, histogram   1.25%                 signoff-03
+``VDD``  1.75% (11.0 mV)      107.1, 165.5 um, histogram   1.25%                 signoff-05
                               macro of lane 2
-``VSS``  1.82% (11.5 mV)      145.6, 75.1 um               1.18%                 signoff-03
+``VSS``  1.82% (11.5 mV)      145.6, 75.1 um               1.18%                 signoff-05
 ======== ==================== ============================ ===================== ==========
 
-These figures are sign-off's static drop on the release run's layout, with the workload's
-activity and ideal supplies at the 18 M9 pin shapes of each rail. The ECO stage's copy of the
-layout, which signoff-03 judged, has the same cells and the same grid as the finished layout that
-is handed over.
+These figures are sign-off's static drop on the final layout, with the workload's
+activity and ideal supplies at the 18 M9 pin shapes of each rail.
 
-The workload draws 79.7 mW at SS on the release layout (signoff-03). The memory power in that figure is the specification's estimate of 3 mW for each 256x128
+The workload draws 79.7 mW at SS on the final layout (signoff-05). The memory power in that figure is the specification's estimate of 3 mW for each 256x128
 memory and 1.5 mW for each other memory, so the power and the drop are estimates.
 
 Approved cells
@@ -284,7 +283,7 @@ the platform's settings would overwrite it, and adds ``DFFHQx4``, which has no s
 also keeps off the scan flops and clock gates, which only the scan swap and the RTL's own wrappers
 place. The clock trees use LVT buffers only, and the ECO stage swaps any SLVT cell that repair put
 on a clock net to its LVT twin. ``scripts/check_cells.tcl`` then checks the routed database against
-the list, the 25% SLVT share and the clock-cell rule. On the final layout (eco-03) it found no cell
+the list, the 25% SLVT share and the clock-cell rule. On the final layout (signoff-05) it found no cell
 outside the list, 5.5% SLVT (7,257 of 131,779 logic cells), and no SLVT cell on any of the 2,259
 clock nets. If you add cells
 around the block, for example port buffers, take them from the same list.

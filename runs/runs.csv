@@ -57,3 +57,4 @@ eco_setup-02,2675d07,setup ECO on eco-05,11.9,0,2.3,,,18855,131779,reads the ECO
 signoff-04,2675d07,whole sign-off on eco_setup-02,11.9,0,2.3,,,18855,131779,make signoff with --record; SIGNOFF FAIL with 23 checks passing; routing drc lvs and slack fail only on their pending rows (nothing fails under them: remove the row); rtl open (tool row: mf_valid and 2005 of 23721 registers); setup 11.9 ps and hold 2.3 ps; 49 min for signoff run and 1 h 21 min for make signoff
 views-02,2675d07,hand-off views of eco_setup-02,,,,,,18855,131779,make views on the setup ECO's layout; Liberty LEF and SDC views the same byte for byte as views-01; netlist differs in two cell masters; about 11 min
 replay-02,working tree after 97817b2,lock-step replay on synth-04,,,,,,,109126,make rtl_replay with the points of signoff-04's rtl check: 11 runs and 384488 core cycles with no difference at 13 outputs 23535 register bits 12 recoded registers and 60 macro pin groups; of signoff-04's points 9 of 101 differs and 85 of 1904 unmatched registers never toggled; bench built in 372 s; the replay's reader now fails on an OpenROAD-written netlist (final netlist) instead of comparing nothing
+signoff-05,97817b2,whole sign-off on eco_setup-02,11.9,0,2.3,,,18855,131779,make signoff with --record after the four stale pending rows went; SIGNOFF OPEN with 27 checks passing and rtl open on its tool row (mf_valid and 2005 of 23721 registers); setup 11.9 ps hold 2.3 ps; routing drc lvs pass; drop VDD 1.75% VSS 1.82%; power 79.7 mW; 53 min for signoff run and 1 h 02 min for make signoff

@@ -15,67 +15,67 @@ layout of the same run.
 
 ## Status
 
-**Not signed off.** Release 1.0 is the finished layout of the release run release-01: `make
-signoff SIGNOFF_FLAGS=--record` from a clean clone of commit ebc0d9f (RTL 04d7fe8), taken from
-synthesis to GDS, through the ECO stage, the project's own checks and one whole `signoff run` in
-every mode (`func`, `shift`, `capture`) at every corner (run signoff-03, recorded in
-`runs/signoff.csv`): SIGNOFF FAIL, with 21 checks passing; `routing`, `drc`, `lvs`, `slack`
-(setup at SS) and `clocks` (a stale pending row) failing; and `rtl` open. The fixes before routing met both misses of the
-closure pass (signoff-02): hold passes in every mode at every corner with no ECO buffer (the
-ECO found nothing to repair and changed no cell, eco-03), and port skew passes; the clock check
-failed only on its stale pending row, now removed. The static drop is 1.75% on VDD and 1.82% on
-VSS. What stands, each in `signoff/pending` with its figure and cause:
+**Not signed off: one check stays open as a fault of the sign-off command.** Release 1.0 is the
+final layout of run signoff-05: `make signoff SIGNOFF_FLAGS=--record` in a checkout of commit
+97817b2, in which synthesis, floorplan, placement, clock tree, routing and finish were the
+release run's (release-01, a clean clone of commit ebc0d9f, RTL 04d7fe8: runs synth-04 to
+finish-03), kept because their inputs' contents are unchanged. The ECO stage (eco-05) found no
+slew, load, hold or port-skew repair to make; the setup ECO (eco_setup-02) swapped two `OA211x2`
+cells from RVT to their LVT twins of the same outline and pin shapes, which took the only setup
+miss (3.5 ps at SS at a write-data pin of the output-buffer memory, signoff-03) to a worst of
++11.9 ps, with no cell moved and no wire changed. The whole `signoff run` in every mode (`func`,
+`shift`, `capture`) at every corner then passed every check but one (signoff-05, recorded in
+`runs/signoff.csv`): `SIGNOFF OPEN kilkee_zenc (not signed off): 27 passed; open: rtl`. Setup,
+hold, port skew, clocks, slew and load, IR drop (1.75% VDD, 1.82% VSS), power, `routing`, `drc`
+and `lvs` all pass. What stands, each in `signoff/pending` with its figure and cause:
 
-- Setup at SS in `func`: one of 48,554 endpoints, a write-data pin of the output-buffer memory,
-  misses by 3.5 ps (signoff-03). The stages before routing met setup on estimates; the extraction
-  took more on this path, and the ECO stage repairs hold, slew and load but not setup.
-- `lvs` and `drc` on the ECO stage's copy of the layout (signoff-03): its GDS lacks 31 M2 shapes
-  of its database and draws wire ends and via enclosures otherwise (M2.S.6, M3.S.6, V1.M2.EN.2,
-  V1.S.3), because that stage's session rewrites every net's wires even when it changes nothing.
-  The finished layout before it, with the same cells and wires, passes both checks (lvs-01,
-  drc-01) and is the one handed over. The ECO stage now writes the finished layout through when
-  it changes no cell; that change has not yet run.
-- `routing` on the ECO stage's copy (signoff-03): 9,200 corner-spacing markers on M2 to M6 and
-  3 end-of-line markers on M3, from the same rewritten wires. It passed on the finished layout of
-  the closure pass (signoff-02); on the finished layout of the release run it has not yet run.
-- The `rtl` check, a `tool:` row: it pairs merged and recoded registers wrongly, and the lock-step
-  replay of RTL and netlist that stands in finds no difference (rtl-02).
+- The `rtl` check, a `tool:` row: on the final netlist it reports `mf_valid` and 2,005 of 23,721
+  registers, pairing registers that synthesis merged or recoded with the wrong RTL partners
+  (signoff-04, signoff-05). The lock-step replay of the RTL and the synthesized netlist over the
+  bench's 11 runs (`make rtl_replay`, rtl-02, and replay-02 with signoff-04's points) finds no difference at any output,
+  register or macro pin, and sign-off's own gate-level simulation of the final netlist passes
+  (`gatesim`, 22 of 22 items). The replay's reader does not parse the final netlist, which
+  OpenROAD writes; it fails on it rather than compare nothing.
+- The `seq_buf1` pin-side item of the floorplan check (its logic lies on both sides).
 
-Also open: the `seq_buf1` pin-side item of the floorplan check (its logic lies on both sides);
-mutants 92, 94, 98 and 106, which keep their written reasons in `doc/design_review.rst`; and
-design-review row D5.
+Also open: mutants 92, 94, 98 and 106, which keep their written reasons in
+`doc/design_review.rst`, and design-review row D5. No run has yet taken this commit from a clean
+clone through every stage; the stages before the ECO were reused by content, not run again.
 
 ## Targets and results
 
-Every figure below comes from the release run release-01: `make signoff SIGNOFF_FLAGS=--record`
-from a clean clone of commit ebc0d9f (RTL 04d7fe8), whose stages are runs synth-04 to eco-03 and
-whose closing `signoff run` is signoff-03, with lvs-01 and drc-01 on the finished layout. The runs are in `runs/runs.csv` with a record for each in `runs/`.
+Every figure below comes from the runs that made release 1.0: the release run release-01 (`make
+signoff SIGNOFF_FLAGS=--record` from a clean clone of commit ebc0d9f, RTL 04d7fe8: stages synth-04
+to finish-03), and `make signoff SIGNOFF_FLAGS=--record` in a checkout of commit 97817b2 that
+reused those stages and ran the ECO (eco-05), the setup ECO (eco_setup-02), the project's own
+checks and the closing `signoff run` (signoff-05). The runs are in `runs/runs.csv` with a record
+for most in `runs/`.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Function | exact Zstandard blocks | 11 of 11 bench runs pass, byte for byte against the model, with each build's length equal to the cycle model's (bench check, 15 of 15 items) | signoff-03 |
-| Block interval at four lanes | at most 2,048 cycles | 826 cycles (text with matches), 1,826 paced at the delivery bound | bench of signoff-03 |
-| Build stage | at most 1,000 cycles | 645 cycles at worst by the exact cycle model, which the bench holds each build to | `model/zenc_cycles.py`, bench of signoff-03 |
-| Cells | about 50,000 (at most 100,000 by the limits) | 109,126 synthesized; 131,779 on the finished layout | synth-04, finish-03 |
-| SLVT share | at most 25% | 5.5% of logic cells (7,257 of 131,779) | `scripts/check_cells.tcl` in release-01 |
-| Die outline | 50,600 to 50,700 um2 at 1.38 to 1.42 | 50,674.8 um2, 265.842 x 190.620 um (1.395), fixed at RTL freeze | signoff-03 |
-| Core clock, SS 0.63 V 100 C | 800 MHz | worst -3.5 ps: met in every mode at every corner on extraction but for one endpoint in `func` at SS: 3.5 ps short at a write-data pin of the output-buffer memory (1 of 48,554) | signoff-03 |
-| Reset to `apb_pready` | within one APB period | met in every mode under its 10 ns bound | signoff-03 |
-| Hold, SS and FF | no negative slack | met in every mode at every corner, on extraction; worst +2.3 ps | signoff-03 |
-| Slew, capacitance | within Liberty's limits | no pin over either limit at any corner (19 of 19 items) | signoff-03 |
-| Clock slew at TT | at most 60 ps | passes (clock check, 24 of 25 items; the 25th was the stale pending row of port skew) | signoff-03 |
-| Port buffers | a buffer at every port | passes; all 34 scan ports buffered in stitching | signoff-03 |
-| Routing | M2 to M7, no overflow, no DRC | global route without overflow (21.4% of the resource); detailed routing ends with no violation and no antenna violation; sign-off's `routing` check not yet run on the finished layout (9,203 markers on the ECO copy) | grt-06, route-04, signoff-03 |
-| DRC | no marker beyond a stock block's | none on the finished layout (drc-01; 108 of 540 windows, the deck's sample); the ECO stage's copy fails four M2, M3 and V1 rules and the 31 missing shapes (signoff-03) | signoff-03, drc-01 |
-| LVS (metal traced to cell pins; the kit has no deck) | no difference | the finished layout passes; the ECO stage's copy lacks 31 M2 shapes in its GDS | lvs-01, signoff-03 |
-| Static IR drop | at most 3% per rail | 1.75% (VDD) and 1.82% (VSS) at the workload's 79.7 mW | signoff-03 |
-| Netlist against RTL | equal | no difference in lock step over 11 bench runs (384,488 core cycles); `rtl` check open as a tool fault | rtl-02 |
-| Cells outside the approved list | none in the routed database | none, and no SLVT cell on any of the 2,259 clock nets | `scripts/check_cells.tcl` in release-01 |
-| Port registers | within 62.5 ps of the mean clock arrival | passes in every mode at every corner | signoff-03 |
-| Scan | 17 chains, every chain shifts | 3 x 1,461, 13 x 1,462 and 1 x 228 flops; 5,589 bits shifted through all 17 chains with their port buffers | place-13, `scripts/check_scan.sh` in release-01 |
-| Mutants | 85% of 30 and 70% of 20 | both pass (2 of 2 items); survivors 92, 94, 98 and 106 keep their written reasons | signoff-03 |
-| Coverage | 90% of lines and branches | passes (3 of 3 items) | signoff-03 |
-| Floorplan targets | utilization, aspect, pins, keep-outs, layers, chains | 99 items pass on the final layout; the `seq_buf1` pin item is open (161 cells on its pins west, 131 east) | `scripts/check_floorplan.tcl` in release-01 |
+| Function | exact Zstandard blocks | 11 of 11 bench runs pass, byte for byte against the model, with each build's length equal to the cycle model's (bench check, 15 of 15 items) | signoff-05 |
+| Block interval at four lanes | at most 2,048 cycles | 826 cycles (text with matches), 1,826 paced at the delivery bound | bench of signoff-05 |
+| Build stage | at most 1,000 cycles | 645 cycles at worst by the exact cycle model, which the bench holds each build to | `model/zenc_cycles.py`, bench of signoff-05 |
+| Cells | about 50,000 (at most 100,000 by the limits) | 109,126 synthesized; 131,779 on the final layout | synth-04, eco_setup-02 |
+| SLVT share | at most 25% | 5.5% of logic cells (7,257 of 131,779) | `scripts/check_cells.tcl` in signoff-05 |
+| Die outline | 50,600 to 50,700 um2 at 1.38 to 1.42 | 50,674.8 um2, 265.842 x 190.620 um (1.395), fixed at RTL freeze | signoff-05 |
+| Core clock, SS 0.63 V 100 C | 800 MHz | met in every mode at every corner on extraction; worst setup slack +11.9 ps (`func`, SS), after the setup ECO's two same-footprint swaps (-3.5 ps before them, signoff-03) | eco_setup-02, signoff-05 |
+| Reset to `apb_pready` | within one APB period | met in every mode under its 10 ns bound | signoff-05 |
+| Hold, SS and FF | no negative slack | met in every mode at every corner, on extraction; worst +2.3 ps | signoff-05 |
+| Slew, capacitance | within Liberty's limits | no pin over either limit at any corner (19 of 19 items) | signoff-05 |
+| Clock slew at TT | at most 60 ps | passes (clock check, 24 of 24 items) | signoff-05 |
+| Port buffers | a buffer at every port | passes; all 34 scan ports buffered in stitching | signoff-05 |
+| Routing | M2 to M7, no overflow, no DRC | global route without overflow (21.4% of the resource); detailed routing ends with no violation and no antenna violation; sign-off's `routing` check passes | grt-06, route-04, signoff-05 |
+| DRC | no marker beyond a stock block's | none beyond a stock block's (108 of 540 windows, the deck's sample) | signoff-05 |
+| LVS (metal traced to cell pins; the kit has no deck) | no difference | passes | signoff-05 |
+| Static IR drop | at most 3% per rail | 1.75% (VDD) and 1.82% (VSS) at the workload's 79.7 mW | signoff-05 |
+| Netlist against RTL | equal | `rtl` check open as a tool fault (it pairs merged and recoded registers wrongly); the lock-step replay of RTL and synthesized netlist finds no difference over 11 bench runs (384,488 core cycles), and sign-off's gate-level simulation of the final netlist passes (22 of 22 items) | rtl-02, replay-02, signoff-05 |
+| Cells outside the approved list | none in the routed database | none, and no SLVT cell on any of the 2,259 clock nets | `scripts/check_cells.tcl` in signoff-05 |
+| Port registers | within 62.5 ps of the mean clock arrival | passes in every mode at every corner | signoff-05 |
+| Scan | 17 chains, every chain shifts | 3 x 1,461, 13 x 1,462 and 1 x 228 flops; 5,589 bits shifted through all 17 chains with their port buffers | place-13, `scripts/check_scan.sh` in signoff-05 |
+| Mutants | 85% of 30 and 70% of 20 | both pass (2 of 2 items); survivors 92, 94, 98 and 106 keep their written reasons | signoff-05 |
+| Coverage | 90% of lines and branches | passes (3 of 3 items) | signoff-05 |
+| Floorplan targets | utilization, aspect, pins, keep-outs, layers, chains | 99 items pass on the final layout; the `seq_buf1` pin item is open (161 cells on its pins west, 131 east) | `scripts/check_floorplan.tcl` in signoff-05 |
 
 ## Using it
 
@@ -90,10 +90,10 @@ never committed.
 | `make coverage` | line and branch coverage of the bench through `signoff` |
 | `make ci` | the test command of continuous integration: `make test`, coverage, then synthesis, floorplan and placement, the floorplan check and `signoff run --early` on the placed database (`.ci/run` runs its stages one by one and counts them) |
 | `make place`, `make cts`, `make grt`, `make route`, `make finish` | the flow under `build/flow`, stage by stage; a stage runs again only when its inputs' contents change; `FLOW_RUN=NAME` keeps a run of its own |
-| `make eco` | slew, load and hold repair on the finished layout's extraction, LVT clock cells as a guard and port-register clock branches, rerouted and written as a layout of its own |
+| `make eco` | the ECO on the finished layout's extraction: slew, load and hold repair, LVT clock cells as a guard and port-register clock branches, rerouted where it changes a net; then the setup ECO, which swaps cells on paths under 5 ps of setup for their faster twins of the same footprint without moving a cell or a wire; written as a layout of its own (`base_eco`) |
 | `make views` | the hand-off views of the final layout under `build/views`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and each mode's SDC |
 | `make rtl_replay` | the RTL and the synthesized netlist in lock step over the bench's runs |
-| `make signoff` | everything from a clean checkout to GDS and the ECO (run again, at most twice, while it names nets that it must route again), then the project's own checks on the routed database and `signoff run` in every mode (`SIGNOFF_FLAGS=--record` records the closing run's figures in `runs/signoff.csv`); it runs outside CI, and took 7 h 31 min from a clean clone at a 42.3 GB peak (release-01) |
+| `make signoff` | everything from a clean checkout to GDS and the ECO (run again, at most twice, while it names nets that it must route again), then the project's own checks on the routed database and `signoff run` in every mode (`SIGNOFF_FLAGS=--record` records the closing run's figures in `runs/signoff.csv`); it runs outside CI, and took 7 h 31 min from a clean clone at a 42.3 GB peak (release-01), and 1 h 21 min with the stages before the ECO kept (signoff-04) |
 
 ## Own checks
 
@@ -109,7 +109,7 @@ project's own scripts do, and each stands as an open row in `signoff/pending`.
 | `HUF_LANES` only 2 or 4 | `scripts/check_lanes.sh` | `tests/cases/huf_lanes_three.patch` |
 | Latency of lone Huffman blocks | bench `modes` | `tests/faults/lane_stall.patch` |
 | Supply shapes within the deck's width limits on M4 to M7 | `flow/scripts/pdn_check.tcl` | the grid of place-11 (7,172 shapes too wide) |
-| RTL and netlist equal, in place of the `rtl` check (a `tool:` row) | `scripts/rtl_replay.sh` | a netlist copy with one flop's D input tied low |
+| RTL and netlist equal, in place of the `rtl` check (a `tool:` row) | `scripts/rtl_replay.sh` | a netlist copy with one flop's D input tied low; the final netlist as OpenROAD writes it, whose instances its reader cannot parse (replay-02) |
 
 ## Layout of the repository
 
