@@ -15,8 +15,8 @@ layout of the same run.
 
 ## Status
 
-**Not signed off: one check stays open as a fault of the sign-off command.** Release 1.0 is the
-final layout of run signoff-05: `make signoff SIGNOFF_FLAGS=--record` in a checkout of commit
+**Not signed off: one check stays open as a fault of the sign-off command.** Release 1.0, tagged
+`v1.0`, is the final layout of run signoff-05: `make signoff SIGNOFF_FLAGS=--record` in a checkout of commit
 97817b2, in which synthesis, floorplan, placement, clock tree, routing and finish were the
 release run's (release-01, a clean clone of commit ebc0d9f, RTL 04d7fe8: runs synth-04 to
 finish-03), kept because their inputs' contents are unchanged. The ECO stage (eco-05) found no
