@@ -38,7 +38,10 @@ export NUM_CORES = 8
 # DONT_USE_CELLS comes on make's command line (flow.mk), because the platform
 # overwrites any value set here.
 export SYNTH_HDL_FRONTEND = slang
-export SYNTH_ARGS = -noabc
+# -nofsm keeps each state register in the RTL's encoding: recoded to one hot,
+# the FSE description writers' two-bit phase became four flops that the
+# sign-off RTL comparison paired by name with the RTL's two bits.
+export SYNTH_ARGS = -noabc -nofsm
 export ADDER_MAP_FILE :=
 export SYNTH_HIERARCHICAL = 0
 export SYNTH_SCRIPT = $(FLOW_SCRIPTS)/synth.tcl

@@ -58,3 +58,6 @@ signoff-04,2675d07,whole sign-off on eco_setup-02,11.9,0,2.3,,,18855,131779,make
 views-02,2675d07,hand-off views of eco_setup-02,,,,,,18855,131779,make views on the setup ECO's layout; Liberty LEF and SDC views the same byte for byte as views-01; netlist differs in two cell masters; about 11 min
 replay-02,working tree after 97817b2,lock-step replay on synth-04,,,,,,,109126,make rtl_replay with the points of signoff-04's rtl check: 11 runs and 384488 core cycles with no difference at 13 outputs 23535 register bits 12 recoded registers and 60 macro pin groups; of signoff-04's points 9 of 101 differs and 85 of 1904 unmatched registers never toggled; bench built in 372 s; the replay's reader now fails on an OpenROAD-written netlist (final netlist) instead of comparing nothing
 signoff-05,97817b2,whole sign-off on eco_setup-02,11.9,0,2.3,,,18855,131779,make signoff with --record after the four stale pending rows went; SIGNOFF OPEN with 27 checks passing and rtl open on its tool row (mf_valid and 2005 of 23721 registers); setup 11.9 ps hold 2.3 ps; routing drc lvs pass; drop VDD 1.75% VSS 1.82%; power 79.7 mW; 53 min for signoff run and 1 h 02 min for make signoff
+rtl-03,working tree after 2f5dc41,sign-off rtl check on the new synthesis,,,,,,24069,110616,synthesis keeps every flip-flop (keep attribute after the arrays are mapped) and each state machine's encoding (-nofsm); check alone on the floorplan database: OPEN with 20 of 23793 registers reading 16 constant-tied RTL bits (562 s); with those 16 bits under [[retimed]] PASS 7 of 7 items (1397 s); 42 of 72723 compare points rest on random cycles
+synth-05,working tree after 2f5dc41,synthesis,,,,,,24069,110616,closure pass 2 (run base); the same netlist as rtl-03's; 23738 flip-flops (synth-04: 23621); 5 min 21 s of Yosys
+place-14,working tree after 2f5dc41,detail place,-336.1,-8703,-12.6,,,16998,108962,closure pass 2 on synth-05; 23661 flip-flops after the floorplan removed 390 unused instances; SLVT 8.2%; utilization 53.05%; check_floorplan 99 passed 1 open (seq_buf1 2907 west 2144 east); 16 min from floorplan start

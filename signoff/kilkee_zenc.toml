@@ -107,6 +107,25 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps the flops for scan flops and stitches 17 chains after synthesis"
 
+# Register bits that synthesis replaces by a constant
+# Each of these bits has no reset, and synthesis found its next
+# state to be one constant in every state: both Huffman literal modes (2 and
+# 3) have bit 1 set, and stream 0's base is the constant 8, for example. It
+# ties the bit's readers to that constant, which the bit holds from its first
+# clock on. The registers that read them rest on the check's random runs.
+[[retimed]]
+registers = [
+  "u_cost.second_mode[1]",
+  "u_out.stream_base_q[0][3]",
+  "u_cost.u_fse.e2_sum[0]", "u_cost.u_fse.e2_sum[1]", "u_cost.u_fse.e2_sum[2]",
+  "u_cost.u_fse.e2_sum[3]", "u_cost.u_fse.e2_sum[4]", "u_cost.u_fse.e2_sum[5]",
+  "u_huf_build.u_weight_table.e2_sum[0]", "u_huf_build.u_weight_table.e2_sum[1]",
+  "u_huf_build.u_weight_table.e2_sum[2]", "u_huf_build.u_weight_table.e2_sum[3]",
+  "u_huf_build.u_weight_table.e2_sum[4]", "u_huf_build.u_weight_table.e2_sum[5]",
+  "u_seq_enc.state[0][6]", "u_seq_enc.state[2][6]",
+]
+reason = "synthesis replaces these unreset bits by the constant that their next state always is"
+
 # Activity from the bench's sustained run
 [power]
 workload = "+test=workload"

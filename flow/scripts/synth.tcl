@@ -17,6 +17,14 @@ proc map_register_arrays { args } {
   yosys proc
   yosys memory_collect
   yosys memory_map
+  # Keep every register as the RTL writes it
+  # opt_merge merged registers with equal next-state logic (mf_valid_q with
+  # blk_done_q, lanes 1 to 3's update_dump with lane 0's), and the sign-off
+  # RTL comparison then left the registers that read them unpaired. A kept
+  # flop is neither merged nor swept; constant bits still go.
+  yosys setattr -set keep 1 {t:$dff} {t:$adff} {t:$dffsr} {t:$aldff} {t:$dffe} {t:$adffe} \
+    {t:$sdff} {t:$sdffe} {t:$sdffce}
+  yosys select -assert-min 100 {t:$dff} {t:$adff} %u a:keep %i
 }
 trace add execution synth enter map_register_arrays
 
