@@ -75,3 +75,22 @@ Limits
   flip-flops against synth-04's 23,621, and 0.8% more cell area. The floorplan stage then removes
   unused instances (390, 77 of them flip-flops whose output nothing reads), which leaves 23,661 in
   the checked database, 40 more than the release run placed.
+
+Lock-step replay (replay-03)
+----------------------------
+
+``make rtl_replay`` with ``REPLAY_POINTS`` set to the passing check's ``points.txt`` and the netlist
+of synth-05 (the same as rtlfix's), 5 min 31 s to build and 2 min 51 s for the 11 runs:
+
+.. code-block:: text
+
+   replay_points: 23730 register bits by name (23504 core, 226 APB), 0 recoded registers, 60 macro pin groups on 13 macros
+   replay_points: 0 netlist registers with no RTL name
+   replay_points: sign-off undecided registers: 22 listed, 0 never toggled in 11 runs
+   replay_points: sign-off unmatched registers: 20 listed, 0 never toggled in 11 runs
+   rtl_replay: 11 runs, 0 failed
+
+All 11 bench runs pass over 384,488 core cycles, with no difference at any output, register bit or
+macro pin; each of the 42 points that the check left to its random cycles toggled in the bench's
+runs and was equal there. Every netlist register now has an RTL name and no state machine is
+recoded.

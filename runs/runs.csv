@@ -61,3 +61,5 @@ signoff-05,97817b2,whole sign-off on eco_setup-02,11.9,0,2.3,,,18855,131779,make
 rtl-03,working tree after 2f5dc41,sign-off rtl check on the new synthesis,,,,,,24069,110616,synthesis keeps every flip-flop (keep attribute after the arrays are mapped) and each state machine's encoding (-nofsm); check alone on the floorplan database: OPEN with 20 of 23793 registers reading 16 constant-tied RTL bits (562 s); with those 16 bits under [[retimed]] PASS 7 of 7 items (1397 s); 42 of 72723 compare points rest on random cycles
 synth-05,working tree after 2f5dc41,synthesis,,,,,,24069,110616,closure pass 2 (run base); the same netlist as rtl-03's; 23738 flip-flops (synth-04: 23621); 5 min 21 s of Yosys
 place-14,working tree after 2f5dc41,detail place,-336.1,-8703,-12.6,,,16998,108962,closure pass 2 on synth-05; 23661 flip-flops after the floorplan removed 390 unused instances; SLVT 8.2%; utilization 53.05%; check_floorplan 99 passed 1 open (seq_buf1 2907 west 2144 east); 16 min from floorplan start
+replay-03,working tree after 1db4c34,lock-step replay on synth-05,,,,,,,110616,make rtl_replay with the points of rtl-03's passing check: 11 runs and 384488 core cycles with no difference at 13 outputs 23730 register bits and 60 macro pin groups; 0 recoded registers; 0 netlist registers without an RTL name; all 42 listed points toggled; built in 331 s
+cts-07,working tree after 1db4c34,clock tree and repair,0.0,0,-63.1,,,18870,130915,closure pass 2 on place-14; port-clock step gave 9 branches; 17052 hold endpoints and 19104 hold buffers (cts-06: 18933) and RSZ-0064 with the worst at u_out_buf wd_in[48] (-63.8 ps with the 45 ps memory uncertainty and 15 ps margin; cts-06: -36.9 at wd_in[13]); setup met; hold -28.7 SS -63.1 FF (TNS -4967.5 ps); 22 min 31 s at 2.7 GB
