@@ -15,6 +15,17 @@ layout of the same run.
 
 ## Status
 
+**Closure pass 2 is under way; release 1.0 below stays the layout of record until it ends.**
+Synthesis now keeps every flip-flop and each state machine's encoding (`flow/scripts/synth.tcl`
+and `-nofsm` in `flow/config.mk`), and the 16 register bits that it still replaces by a constant
+are listed under `[[retimed]]` in `signoff/kilkee_zenc.toml`. On that netlist the `rtl` check
+passes (rtl-03: 7 of 7 items; 42 of 72,723 compare points rest on its random cycles, and each of
+them toggled and stayed equal in the lock-step replay replay-03). The whole flow runs again from
+it: synth-05, place-14 (`runs/place-14.png`), cts-07 and grt-07 (no overflow, setup met, hold
++21.1 and +14.4 ps at SS and FF on estimates) have run; detailed routing, finish, the ECOs, the
+project's own checks and `signoff run` on its layout have not run yet. This commit therefore
+builds pass 2's netlist; tag `v1.0` builds release 1.0's.
+
 **Not signed off: one check stays open as a fault of the sign-off command.** Release 1.0, tagged
 `v1.0`, is the final layout of run signoff-05: `make signoff SIGNOFF_FLAGS=--record` in a checkout of commit
 97817b2, in which synthesis, floorplan, placement, clock tree, routing and finish were the
