@@ -51,3 +51,24 @@ cells on its pins west of it, 2,144 east). ``runs/place-14.png`` is the placemen
 5 min, floorplan 3, placement 13, clock tree 22 min 31 s at 2.7 GB, global route 55 min 29 s at
 3.9 GB. A CI run on a clean clone of commit 1db4c34 with an empty HOME (the same synthesis and
 placement) passed its 12 stages.
+
+Detailed route and finish (route-05, finish-04)
+-----------------------------------------------
+
+8 threads and the iteration bound of 20, as the release run's route-04:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 31921.
+   [INFO DRT-0199]   Number of violations = 2931.
+   [INFO DRT-0199]   Number of violations = 1637.
+   [INFO DRT-0199]   Number of violations = 19.
+   [INFO DRT-0199]   Number of violations = 8.
+   [INFO DRT-0199]   Number of violations = 8.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+   Elapsed time: 3:29:14[h:]min:sec. CPU time: user 91673.01 sys 1362.40 (741%). Peak memory: 43115188KB.
+
+Detailed routing converged to no violation and no antenna violation (route-04: 31,813 in the first
+iteration, 3 h 43 min, 42.3 GB). The finish stage then wrote the finished layout and its GDS. The
+ECO, the setup ECO, the project's own checks and ``signoff run`` on this layout have not run yet.

@@ -64,3 +64,5 @@ place-14,working tree after 2f5dc41,detail place,-336.1,-8703,-12.6,,,16998,1089
 replay-03,working tree after 1db4c34,lock-step replay on synth-05,,,,,,,110616,make rtl_replay with the points of rtl-03's passing check: 11 runs and 384488 core cycles with no difference at 13 outputs 23730 register bits and 60 macro pin groups; 0 recoded registers; 0 netlist registers without an RTL name; all 42 listed points toggled; built in 331 s
 cts-07,working tree after 1db4c34,clock tree and repair,0.0,0,-63.1,,,18870,130915,closure pass 2 on place-14; port-clock step gave 9 branches; 17052 hold endpoints and 19104 hold buffers (cts-06: 18933) and RSZ-0064 with the worst at u_out_buf wd_in[48] (-63.8 ps with the 45 ps memory uncertainty and 15 ps margin; cts-06: -36.9 at wd_in[13]); setup met; hold -28.7 SS -63.1 FF (TNS -4967.5 ps); 22 min 31 s at 2.7 GB
 grt-07,working tree after 3004f21,global route and repair,0.0,0,14.4,0,,19070,133521,closure pass 2 on cts-07; zero overflow (21.96% of the resource; M2 46.2% M3 48.2%); 66 slew violations repaired with 118 buffers; 1647 hold endpoints and 2420 hold buffers (grt-06: 1701 and 2062); the memory write-data pins met the 45 ps uncertainty and 15 ps margin after 1660 iterations; setup met and hold 21.1 and 14.4 ps at SS and FF on estimates; 55 min 29 s at 3.9 GB
+route-05,working tree after 5e47fc5,detailed route,,,,0,0,19070,133521,closure pass 2 on grt-07; 31921 then 2931 then 1637 then 19 then 8 then 8 then 0 violations; no antenna violation; detailed_route 12336 s; stage 3 h 29 min at 8 threads; peak 43.1 GB
+finish-04,working tree after 5e47fc5,finish and GDS,,,,,,19070,133521,closure pass 2 on route-05; finished layout and GDS written; the ECO stages and signoff on it have not run

@@ -21,9 +21,10 @@ and `-nofsm` in `flow/config.mk`), and the 16 register bits that it still replac
 are listed under `[[retimed]]` in `signoff/kilkee_zenc.toml`. On that netlist the `rtl` check
 passes (rtl-03: 7 of 7 items; 42 of 72,723 compare points rest on its random cycles, and each of
 them toggled and stayed equal in the lock-step replay replay-03). The whole flow runs again from
-it: synth-05, place-14 (`runs/place-14.png`), cts-07 and grt-07 (no overflow, setup met, hold
-+21.1 and +14.4 ps at SS and FF on estimates) have run; detailed routing, finish, the ECOs, the
-project's own checks and `signoff run` on its layout have not run yet. This commit therefore
+it: synth-05, place-14 (`runs/place-14.png`), cts-07, grt-07 (no overflow, setup met, hold
++21.1 and +14.4 ps at SS and FF on estimates), route-05 (no violation, no antenna violation) and
+finish-04 have run; the ECOs, the project's own checks and `signoff run` on its layout have not
+run yet. This commit therefore
 builds pass 2's netlist; tag `v1.0` builds release 1.0's.
 
 **Not signed off: one check stays open as a fault of the sign-off command.** Release 1.0, tagged
