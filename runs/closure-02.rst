@@ -72,3 +72,55 @@ Detailed route and finish (route-05, finish-04)
 Detailed routing converged to no violation and no antenna violation (route-04: 31,813 in the first
 iteration, 3 h 43 min, 42.3 GB). The finish stage then wrote the finished layout and its GDS. The
 ECO, the setup ECO, the project's own checks and ``signoff run`` on this layout have not run yet.
+
+Rebuild from an empty build folder (synth-06, place-15, cts-08, grt-08)
+-----------------------------------------------------------------------
+
+The build folder of route-05 and finish-04 did not survive onto a new machine, so ``make signoff
+SIGNOFF_FLAGS=--record`` ran again from an empty build folder in a checkout of commit a4a266e,
+with the same pinned thread counts. Every stage it finished gave pass 2's figures again:
+``1_2_yosys.v`` has 110,616 cells and 24,068.9 um2 (synth-05), and the stage summaries read as
+place-14, cts-07 and grt-07 to the last digit:
+
+.. code-block:: text
+
+   cells              108962  (taps excluded)            <- place-15
+   slow setup WNS       -336.1 ps  TNS -8702.9 ps
+   cells              130915  (taps, fill and decap excluded)   <- cts-08
+   fast hold worst     -63.1 ps  TNS -4967.5 ps
+   cells              133521  (taps, fill and decap excluded)   <- grt-08
+   slow hold worst      21.1 ps  TNS 0.0 ps
+   fast hold worst      14.4 ps  TNS 0.0 ps
+
+Times from the start of make signoff: synthesis 7 min, floorplan 3, placement 14, clock tree 19, global route 54. The run
+was stopped when detailed routing began, since detailed routing (3 h 29 min in route-05) and the
+stages after it could not end inside the working stretch; the stages through global route stay in
+the build folder, stamped by content.
+
+Router threads (route-06, stopped)
+----------------------------------
+
+Detailed routing of grt-08's database at 12 threads in place of 8, in a flow variant of its own,
+to learn whether the machine has the memory for it:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 31921.
+   [INFO DRT-0267] cpu time = 06:13:51, elapsed time = 00:33:33, memory = 37331.70 (MB), peak = 39619.72 (MB)
+
+The first iteration found the same 31,921 violations as route-05 at 8 threads, in 34 minutes.
+During the second, the router's resident peak reached 45.1 GB (VmHWM) and the machine's free
+memory fell to zero, so the run was stopped at 78 minutes. 12 threads do not fit in 47 GB;
+detailed routing stays pinned at 8 threads.
+
+``rtl`` check on an intermediate database (rtl-04)
+--------------------------------------------------
+
+``signoff run --only rtl -D layout=cts_chk`` on a copy of cts-08's database did not compare
+anything: Yosys stopped on the netlist written from it (``Cannot add cell `\fanout_tree_0_0_0'
+because a signal with the same name was already created``). Scan stitching names each tree buffer
+and its output net alike (1,649 such pairs, ``scan_enable_*`` and ``fanout_tree_*``), and the
+finish stage's ``flow/scripts/final_pre.tcl`` renames those nets before the finished layout is
+written, so only databases before finish carry the clash. A copy of grt-08's database with the
+same renaming was then given to the check; its result is not recorded here, because the working
+stretch ended before the check did.

@@ -66,3 +66,9 @@ cts-07,working tree after 1db4c34,clock tree and repair,0.0,0,-63.1,,,18870,1309
 grt-07,working tree after 3004f21,global route and repair,0.0,0,14.4,0,,19070,133521,closure pass 2 on cts-07; zero overflow (21.96% of the resource; M2 46.2% M3 48.2%); 66 slew violations repaired with 118 buffers; 1647 hold endpoints and 2420 hold buffers (grt-06: 1701 and 2062); the memory write-data pins met the 45 ps uncertainty and 15 ps margin after 1660 iterations; setup met and hold 21.1 and 14.4 ps at SS and FF on estimates; 55 min 29 s at 3.9 GB
 route-05,working tree after 5e47fc5,detailed route,,,,0,0,19070,133521,closure pass 2 on grt-07; 31921 then 2931 then 1637 then 19 then 8 then 8 then 0 violations; no antenna violation; detailed_route 12336 s; stage 3 h 29 min at 8 threads; peak 43.1 GB
 finish-04,working tree after 5e47fc5,finish and GDS,,,,,,19070,133521,closure pass 2 on route-05; finished layout and GDS written; the ECO stages and signoff on it have not run
+synth-06,a4a266e,synthesis,,,,,,24069,110616,make signoff from an empty build folder on a new machine; the same cell count and area as synth-05; stopped at detailed routing
+place-15,a4a266e,detail place,-336.1,-8703,-12.6,,,16998,108962,rebuild of pass 2 on synth-06; every summary figure as place-14
+cts-08,a4a266e,clock tree and repair,0.0,0,-63.1,,,18870,130915,rebuild on place-15; every summary figure as cts-07; 19 min
+grt-08,a4a266e,global route and repair,0.0,0,14.4,0,,19070,133521,rebuild on cts-08; every summary figure as grt-07 (hold 21.1 SS 14.4 FF on estimates); 54 min; the make signoff run was stopped when detailed routing began
+route-06,a4a266e,detailed route trial,,,,,,19070,133521,grt-08 at 12 threads in a variant of its own; first iteration 31921 violations in 33 min 33 s (route-05's count at 8 threads); resident peak 45.1 GB in the second iteration with no free memory left; stopped at 78 min; the router stays at 8 threads
+rtl-04,a4a266e,sign-off rtl check on cts-08,,,,,,,130915,signoff run --only rtl on a copy of cts-08's database: Yosys stops on the netlist (1649 nets named like the scan-stitch buffers that drive them; final_pre.tcl renames them at finish); nothing compared; a run on grt-08 with the nets renamed did not end inside the working stretch

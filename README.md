@@ -24,7 +24,9 @@ them toggled and stayed equal in the lock-step replay replay-03). The whole flow
 it: synth-05, place-14 (`runs/place-14.png`), cts-07, grt-07 (no overflow, setup met, hold
 +21.1 and +14.4 ps at SS and FF on estimates), route-05 (no violation, no antenna violation) and
 finish-04 have run; the ECOs, the project's own checks and `signoff run` on its layout have not
-run yet. This commit therefore
+run yet. Those databases did not survive onto a new machine: a rebuild from an empty build folder
+(synth-06 to grt-08, `runs/closure-02.rst`) gave every figure of pass 2 again through global
+route, and stopped where detailed routing begins. This commit therefore
 builds pass 2's netlist; tag `v1.0` builds release 1.0's.
 
 **Not signed off: one check stays open as a fault of the sign-off command.** Release 1.0, tagged
