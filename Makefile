@@ -145,8 +145,9 @@ views: $(VIEW_STAGE)
 
 # Sign-off from a clean checkout
 # The flow runs to GDS and the ECO, then the project's own checks on the routed database,
-# then the sign-off command in every mode. Each step runs even when one before
-# it fails, and the target fails if any did.
+# and the sign-off command in every mode beside them (the own checks take about 9
+# minutes, far less than the sign-off command). Each step runs even when one
+# before it fails, and the target fails if any did.
 FINAL_DB = $(FLOW_ECO_RESULTS)/6_final.odb
 SIGNOFF_OUT = build/signoff/full
 
@@ -162,19 +163,26 @@ signoff: celllist
 	  if [ $$attempt -eq 3 ] || [ $$after -le $$before ]; then echo "signoff: the ECO failed"; exit 1; fi; \
 	  echo "signoff: the ECO named $$((after - before)) more nets to route again; running it again"; \
 	done
-	@status=0; \
-	echo "signoff: approved cells and SLVT share on the routed database"; \
-	CHECK_DB=$(FINAL_DB) openroad -exit -no_splash -no_init -threads 8 scripts/check_cells.tcl \
-	  > build/flow/check_cells_final.log 2>&1 || status=1; \
-	grep -E "^(FAIL|SLVT|CELL CHECK)" build/flow/check_cells_final.log; \
-	echo "signoff: floorplan targets on the routed database"; \
-	CHECK_DB=$(FINAL_DB) FLOW_CONFIG=$(FLOW_CONFIG) openroad -exit -no_splash -no_init -threads 8 \
-	  scripts/check_floorplan.tcl > build/flow/check_floorplan_final.log 2>&1 || status=1; \
-	grep -E "^(FAIL|OPEN|check_floorplan)" build/flow/check_floorplan_final.log; \
-	echo "signoff: scan shift through every chain"; \
-	bash scripts/check_scan.sh $(FINAL_DB) build/scan/final || status=1; \
-	echo "signoff: four-state reset check"; \
-	bash scripts/check_xprop.sh || status=1; \
+	@mkdir -p build/flow build/scan; \
+	( status=0; \
+	  echo "signoff: approved cells and SLVT share on the routed database"; \
+	  CHECK_DB=$(FINAL_DB) openroad -exit -no_splash -no_init -threads 2 scripts/check_cells.tcl \
+	    > build/flow/check_cells_final.log 2>&1 || status=1; \
+	  grep -E "^(FAIL|SLVT|CELL CHECK)" build/flow/check_cells_final.log; \
+	  echo "signoff: floorplan targets on the routed database"; \
+	  CHECK_DB=$(FINAL_DB) FLOW_CONFIG=$(FLOW_CONFIG) openroad -exit -no_splash -no_init -threads 2 \
+	    scripts/check_floorplan.tcl > build/flow/check_floorplan_final.log 2>&1 || status=1; \
+	  grep -E "^(FAIL|OPEN|check_floorplan)" build/flow/check_floorplan_final.log; \
+	  echo "signoff: scan shift through every chain"; \
+	  bash scripts/check_scan.sh $(FINAL_DB) build/scan/final || status=1; \
+	  echo "signoff: four-state reset check"; \
+	  bash scripts/check_xprop.sh || status=1; \
+	  echo "own checks: exit $$status" ) > build/flow/own_checks_final.log 2>&1 & \
+	own=$$!; status=0; \
+	echo "signoff: the project's own checks run beside the sign-off command, log in build/flow/own_checks_final.log"; \
 	echo "signoff: sign-off command in every mode"; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) || status=1; \
+	wait $$own || status=1; \
+	cat build/flow/own_checks_final.log; \
+	grep -q "^own checks: exit 0$$" build/flow/own_checks_final.log || status=1; \
 	exit $$status
