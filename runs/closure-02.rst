@@ -124,3 +124,28 @@ finish stage's ``flow/scripts/final_pre.tcl`` renames those nets before the fini
 written, so only databases before finish carry the clash. A copy of grt-08's database with the
 same renaming was then given to the check; its result is not recorded here, because the working
 stretch ended before the check did.
+
+``rtl`` check on the post-CTS database, nets renamed (rtl-05)
+-------------------------------------------------------------
+
+A second rebuild from an empty build folder (synth-07, place-16 and cts-09; every summary figure
+as pass 2's again) gave the clock-tree database. A copy of it was renamed by the loop of
+``flow/scripts/final_pre.tcl`` (``read_db``, ``source flow/scripts/final_pre.tcl``, ``write_db``
+into the layout ``cts_chk``; ``final_pre: renamed 1649 nets that shared an instance's name``), and
+the check ran alone on it: ``signoff run signoff/kilkee_zenc.toml --only rtl -D layout=cts_chk -j 3
+--out build/signoff/rtl_cts``. It took 11 min 23 s at a resident peak of 5.0 GB:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 671 s
+           note: compared only with scan_en = 0, scan_mode = 0
+           note: not a full proof: 37 of 72723 compare points rest on 20000 random cycles (u_cost.literal_mode[1], u_cost.u_fse.e1_count[0], u_cost.u_fse.e1_count[1] and 34 more)
+           note: nothing fails under the pending row kilkee_zenc:rtl:* in signoff 1.6d: remove the row if its fault is mended
+
+The items: 177 of 177 outputs, 23,756 of 23,793 registers' next states, 23,655 of 23,655
+registers' clocks and resets and 1,443 of 1,443 macro inputs proved equal to the RTL, and no
+difference in 64 random runs of 20,000 cycles. So the netlist of the scan-stitched, clock-tree
+database, with its 19,104 hold buffers, matches the RTL as rtl-03's floorplan netlist did. The
+``kilkee_zenc:rtl:*`` row is taken out of ``signoff/pending`` ahead of the closing run, since a
+row with nothing failing under it fails the run. Global routing, detailed routing and the ECOs add
+buffers and resize cells but rename no register; the closing run checks the final layout itself.

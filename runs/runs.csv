@@ -72,3 +72,8 @@ cts-08,a4a266e,clock tree and repair,0.0,0,-63.1,,,18870,130915,rebuild on place
 grt-08,a4a266e,global route and repair,0.0,0,14.4,0,,19070,133521,rebuild on cts-08; every summary figure as grt-07 (hold 21.1 SS 14.4 FF on estimates); 54 min; the make signoff run was stopped when detailed routing began
 route-06,a4a266e,detailed route trial,,,,,,19070,133521,grt-08 at 12 threads in a variant of its own; first iteration 31921 violations in 33 min 33 s (route-05's count at 8 threads); resident peak 45.1 GB in the second iteration with no free memory left; stopped at 78 min; the router stays at 8 threads
 rtl-04,a4a266e,sign-off rtl check on cts-08,,,,,,,130915,signoff run --only rtl on a copy of cts-08's database: Yosys stops on the netlist (1649 nets named like the scan-stitch buffers that drive them; final_pre.tcl renames them at finish); nothing compared; a run on grt-08 with the nets renamed did not end inside the working stretch
+rtl-05,working tree after c461277,sign-off rtl check on cts-09,,,,,,,,signoff run --only rtl on a copy of cts-09's database with the 1649 clashing nets renamed by final_pre.tcl's loop: PASS 7 of 7 (177 of 177 outputs; 23756 of 23793 registers proved and 37 on random cycles; 1443 of 1443 macro inputs); 671 s; 5.0 GB; the rtl pending row is removed
+synth-07,working tree after c461277,synthesis,,,,,,24069,110616,make celllist eco from an empty build folder on another machine; the same netlist as synth-05 and synth-06 (110616 cells; 24068.9 um2); 3 min 39 s
+place-16,working tree after c461277,detail place,-336.1,-8703,-12.6,,,16998,108962,rebuild on synth-07; every summary figure as place-14 and place-15; placement 7 min 19 s
+cts-09,working tree after c461277,clock tree and repair,0.0,0,-63.1,,,18870,130915,rebuild on place-16; every summary figure as cts-07 and cts-08; 9 min 18 s
+grt-09,working tree after c461277,global route and repair,0.0,0,14.4,0,,19070,133521,rebuild on cts-09; every summary figure as grt-07 and grt-08 (hold 21.1 SS 14.4 FF on estimates); database written 32 min 37 s after the clock tree's
