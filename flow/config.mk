@@ -99,8 +99,12 @@ export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 40
 export SKIP_CTS_REPAIR_TIMING = 1
 # Port registers later than this after their mean on estimates get a branch
-# of their own after the tree (sign-off allows 62.5 ps)
-export CTS_PORT_SKEW_LIMIT = 50
+# of their own after the tree. Sign-off allows 62.5 ps; on finish-05 the
+# registers' offsets read up to 25.3 ps later on extraction than on the
+# flow's estimates, and the latest ones had drifted up to 9.4 ps past the
+# tree stage's limit of 50 by the end of routing (scripts/clock_probe.tcl),
+# so the limit leaves room for both.
+export CTS_PORT_SKEW_LIMIT = 25
 # Hold uncertainty at the memories' clock pins before routing, in ps: the
 # SDC's 10 and 35 more, so that with the 15 ps margin the memories' data
 # pins keep 50 ps on estimates, against a fall of up to 41 ps to the

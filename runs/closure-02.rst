@@ -149,3 +149,89 @@ database, with its 19,104 hold buffers, matches the RTL as rtl-03's floorplan ne
 ``kilkee_zenc:rtl:*`` row is taken out of ``signoff/pending`` ahead of the closing run, since a
 row with nothing failing under it fails the run. Global routing, detailed routing and the ECOs add
 buffers and resize cells but rename no register; the closing run checks the final layout itself.
+
+Second rebuild through finish on another machine (synth-07 to finish-05)
+------------------------------------------------------------------------
+
+``make celllist eco`` in a checkout of commit c461277 with an empty build folder, on a machine of
+the same size (15 cores, 47 GB) whose cores ran these stages about 1.6 times as fast. Every stage
+gave pass 2's figures again (synth-07, place-16, cts-09, grt-09; the summaries as quoted above),
+and detailed routing took route-05's path to the violation:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 31921.
+   [INFO DRT-0199]   Number of violations = 2931.
+   [INFO DRT-0199]   Number of violations = 1637.
+   [INFO DRT-0199]   Number of violations = 19.
+   [INFO DRT-0199]   Number of violations = 8.
+   [INFO DRT-0199]   Number of violations = 8.
+   [INFO DRT-0199]   Number of violations = 0.
+   [INFO ANT-0002] Found 0 net violations.
+   Elapsed time: 1:22:47[h:]min:sec. CPU time: user 35676.72 sys 1061.03 (739%). Peak memory: 42785920KB.
+
+Times from the start: synthesis 3 min 39 s, floorplan 1 min 29 s, placement 7 min 19 s, clock
+tree 9 min 18 s, global route 32 min 37 s, detailed route 1 h 22 min 47 s (route-07), finish and
+GDS about 10 min (finish-05): the finished layout stood 2 h 23 min after the start.
+
+ECO on finish-05 (eco-06, three starts, stopped)
+------------------------------------------------
+
+The ECO read finish-05's extraction at both corners and found setup met (+5.6 ps at SS) and hold
+1.9 ps short at FF (TNS -5.1 ps). Its port-clock step found five port registers later than
+62.5 ps after their mean and gave them three new branches; hold repair then added 16 buffers:
+
+.. code-block:: text
+
+   eco: extracted slow setup 5.6 ps (TNS 0.0), hold 2.6 ps (TNS 0.0)
+   eco: extracted fast setup 401.7 ps (TNS 0.0), hold -1.9 ps (TNS -5.1)
+   port_clock: clk mean arrival 456.8 ps over 581 port registers
+   port_clock: g_lane[2].u_lane.g_half[3].half_word[4]$_DFF_P_ at 553.7 ps, +96.9 ps from the mean
+   port_clock: g_lane[3].u_lane.half_index[2]$_SDFFE_PP0P_ at 521.0 ps, +64.2 ps from the mean
+   port_clock: u_input.mf_depth[0]$_SDFFE_PN0P_ at 526.9 ps, +70.1 ps from the mean
+   port_clock: u_input.mf_depth[3]$_SDFFE_PN0P_ at 527.0 ps, +70.2 ps from the mean
+   port_clock: u_out.done$_SDFF_PN0_ at 526.7 ps, +69.9 ps from the mean
+   port_clock: 1 registers of clknet_port_0 on clkbuf_port_9 from g_lane\[2\].u_lane.g_half\[3\].half_clock, predicted +95.7 ps from the mean
+   [INFO RSZ-0032] Inserted 16 hold buffers.
+   eco: 19 cells new, resized or moved; 30 nets on them
+
+The router, started on the whole block in the ECO's session, found 1,230 violations in its first
+pass and 1,136 in its second, nearly all metal spacing on M1 (320) and M2 (814), which the second
+pass did not reduce. Each start then stopped in its third pass on a pin of a net that the ECO had
+not touched, and named that net for the next start, as the stage is written to do:
+
+.. code-block:: text
+
+   start 1  [ERROR DRT-1231] Pin u_out.queue_data\[0\]\[9\]$_DFFE_PN_/D does not have access point
+   start 2  [ERROR DRT-1231] Pin u_huf_build.count_array\[1713\]$_DFF_P_/SE does not have access point
+
+Each start takes about 40 minutes to that point at a resident peak of 44.6 GB, and found a new pin
+each time. The third start was stopped, because the port-clock step cannot bring chain 10's tail
+register (``half_word[4]``) within the limit whatever the router does: its leaf hangs from a lane's
+half-word clock gate, and the only ancestor that the step can move it to predicts +95.7 ps against
++96.9. No ECO layout was written.
+
+Port-register clock arrivals on finish-05 (clockprobe-01)
+---------------------------------------------------------
+
+``scripts/clock_probe.tcl`` reads finish-05's layout at SS with the functional constraints, and
+gives each port register's clock arrival on the flow's placement estimates (clock wires on M5, as
+the clock-tree stage estimates them) and on the layout's extraction:
+
+.. code-block:: text
+
+   clock_probe: 585 port registers; mean arrival 455.9 ps extracted, 510.7 ps estimated
+   clock_probe: 5 registers more than 62.5 ps after the extracted mean
+   clock_probe: g_lane[2].u_lane.g_half[3].half_word[4]$_DFF_P_                +97.8   +72.5
+   clock_probe: u_input.mf_depth[3]$_SDFFE_PN0P_                               +71.1   +59.4
+   clock_probe: u_input.mf_depth[0]$_SDFFE_PN0P_                               +71.0   +57.8
+   clock_probe: u_out.done$_SDFF_PN0_                                          +70.9   +57.8
+   clock_probe: g_lane[3].u_lane.half_index[2]$_SDFFE_PP0P_                    +65.1   +51.4
+   clock_probe: extracted minus estimated offset: least -15.6, median -2.2, most +25.3 ps
+
+So the estimates put the tree 55 ps late as a whole, and the late registers a further 13 to 25 ps
+early against their mean. The latest ones also stand 9 ps past the clock-tree stage's limit of
+50 ps on the finished layout's estimates, since repair at global route moved them after the tree.
+``half_word[4]`` is chain 10's tail (``Scan: chain 10 clk 1464 flops ... tail
+g_lane\[2\].u_lane.g_half\[3\].half_word\[4\]$_DFF_P_`` in the placement log): it is a port
+register only because it drives ``scan_out[10]``, and it is the only one behind a clock gate.

@@ -77,3 +77,7 @@ synth-07,working tree after c461277,synthesis,,,,,,24069,110616,make celllist ec
 place-16,working tree after c461277,detail place,-336.1,-8703,-12.6,,,16998,108962,rebuild on synth-07; every summary figure as place-14 and place-15; placement 7 min 19 s
 cts-09,working tree after c461277,clock tree and repair,0.0,0,-63.1,,,18870,130915,rebuild on place-16; every summary figure as cts-07 and cts-08; 9 min 18 s
 grt-09,working tree after c461277,global route and repair,0.0,0,14.4,0,,19070,133521,rebuild on cts-09; every summary figure as grt-07 and grt-08 (hold 21.1 SS 14.4 FF on estimates); database written 32 min 37 s after the clock tree's
+route-07,working tree after c461277,detailed route,,,,0,0,19070,133521,rebuild on grt-09 at 8 threads; 31921 then 2931 then 1637 then 19 then 8 then 8 then 0 violations (route-05's sequence); no antenna violation; detailed_route 4870 s; stage 1 h 22 min 47 s at a 42.8 GB peak on this machine (3 h 29 min in route-05 on the one before); 1273232 vias
+finish-05,working tree after c461277,finish and GDS,,,,,,19070,133521,rebuild on route-07; finished layout at 20:34 and its GDS at 20:39 (about 10 min after routing ended); renames the 1649 scan-stitch nets
+eco-06,working tree after c461277,ECO on finish-05,5.6,0,-1.9,,,,133521,three starts of make signoff's ECO loop; extracted setup +5.6 ps SS and hold -1.9 ps FF (TNS -5.1); 5 port registers past 62.5 ps (chain 10's gated tail at +96.9); 16 hold buffers; 19 cells and 31 to 33 nets; the block-wide router found 1230 then 1136 violations (M1 320 and M2 814 metal spacing) and stopped in its third pass with DRT-1231 on an untouched net (start 1 _021397_; start 2 scan_enable_0_115_net); third start stopped; no layout written
+clockprobe-01,working tree after c461277,port-register clock arrivals on finish-05,,,,,,,,scripts/clock_probe.tcl at SS: 585 port registers; mean 455.9 ps extracted against 510.7 ps on placement estimates; 5 registers past 62.5 ps on extraction (chain 10's tail behind a lane's half-word gate at +97.8; four at +65.1 to +71.1 that read +51.4 to +59.4 on estimates); extracted minus estimated offset -15.6 to +25.3 ps (median -2.2)

@@ -170,6 +170,20 @@ foreach {domain count} $plan {
     foreach flop $chain {
       dict lappend groups [clock_source $flop] $flop
     }
+    # End the chain on a flop that the clock port reaches without a gate
+    # The tail drives scan_out, a port whose budget counts from the mean
+    # clock arrival at the port registers. A gated tail arrives a gate later
+    # and has no buffered ancestor to move to: chain 10's tail, behind a
+    # lane's half-word gate, read 97.8 ps after the mean on finish-05's
+    # extraction, against 62.5 (scripts/clock_probe.tcl). The ungated group
+    # goes last.
+    if { [dict exists $groups $domain] } {
+      set ungated [dict get $groups $domain]
+      dict unset groups $domain
+      dict set groups $domain $ungated
+    } else {
+      puts "scan_stitch: chain $chain_index has no ungated flop to end on"
+    }
     set chain [concat {*}[dict values $groups]]
 
     # Move a synchronizer's first stage away from the chain's end
