@@ -235,3 +235,88 @@ early against their mean. The latest ones also stand 9 ps past the clock-tree st
 ``half_word[4]`` is chain 10's tail (``Scan: chain 10 clk 1464 flops ... tail
 g_lane\[2\].u_lane.g_half\[3\].half_word\[4\]$_DFF_P_`` in the placement log): it is a port
 register only because it drives ``scan_out[10]``, and it is the only one behind a clock gate.
+
+Sign-off of the finished layout before the ECO (signoff-06)
+-----------------------------------------------------------
+
+With the ECO stopped, the whole sign-off ran on finish-05's finished layout as it stands:
+``signoff run signoff/kilkee_zenc.toml -D layout=base -j 8 --out build/signoff/finish05``, after
+the ``kilkee_zenc:rtl:*`` row had left ``signoff/pending``. It took 29 min 11 s, its largest
+process 13.2 GB:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 460 s
+   PASS  power        4 of 4 items passed, 638 s
+   PASS  electrical   19 of 19 items passed, 936 s
+   FAIL  slack        66 of 69 items passed, 946 s
+           fail hold/func/FF: -0.001914 ns (at least 0), u_huf_build.count_store[393]$_DFF_P_/QN to g_lane[0].u_lane.ob_req_data[63]$_DFF_P_/SI; 4 of 48628 endpoints miss, by 0.005095 ns in all
+   PASS  ir           2 of 2 items passed, 1042 s
+   FAIL  clocks       20 of 24 items passed, 1496 s
+           fail port_skew/func/SS/clk: 0.07326 ns (at most 0.0625), g_lane[2].u_lane.g_half[3].half_word[4]$_DFF_P_/CLK at 0.5199, mean 0.4467; 1 of 581 port registers over
+           fail slew/func/TT: 82.841 ps (at most 60), u_out.lit_count_q[9]$_DFF_P_/CLK; 5 of 23661 pins over
+   PASS  routing      5 of 5 items passed, 1568 s
+   PASS  rtl          7 of 7 items passed, 1592 s
+           note: not a full proof: 43 of 72723 compare points rest on 20000 random cycles (u_cost.literal_mode[1], u_cost.u_fse.e1_count[0], u_cost.u_fse.e1_count[1] and 40 more)
+   PASS  drc          3 of 3 items passed, 1625 s
+   PASS  mutants      2 of 2 items passed, 1730 s
+   FAIL  record       19 of 20 items passed, 0 s
+           fail wire_length_um: 7.4406e+05, recorded as 7.24e+05 (within 1.45e+04)
+   SIGNOFF FAIL kilkee_zenc (not signed off): 26 passed; failed: slack, clocks, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+The hold and port-skew misses are the same two that the ECO read on the extraction (above); the
+shift-path hold miss holds in capture and shift too. Setup is met (+5.6 ps at SS), and so are
+static drop (VDD 1.75%, VSS 1.66%), power (80.0 mW), routing (134,085 signal nets, none open, no
+violation), ``drc`` and ``lvs``. The ``rtl`` check passes on a routed layout for the first time.
+The ``record`` check compares the run with release 1.0's figures in ``runs/signoff.csv``: this
+layout has 744,060 um of wire against 724,000, which a closing run with ``--record`` writes anew.
+
+The clock slew at TT, a new miss: ``u_out.lit_count_q[9]``'s clock pin is on
+``clknet_4_12__leaf_u_out.descriptor_clk``, a leaf of the tree under ``u_out``'s descriptor clock
+gate with 9 registers, whose ``BUFx8`` driver stands at x = 198.3 um at one end of the registers'
+spread from x = 126.7 to 198.3 um (read from the finished database in an openroad session). A
+72 um leaf is longer than the tree's 40 um cluster diameter allows for; the tree stage's slew
+target is met on estimates and not on the extraction.
+
+Fixes taken into the next pass, and what is left
+------------------------------------------------
+
+* Scan chains end on an ungated flop (``flow/scripts/scan_stitch.tcl``): the flops behind the
+  clock port with no gate go last in each chain, so the tail that drives ``scan_out`` is on the
+  balanced register tree. In the trial run ``tailfix`` (place-17) chain 10 ends on
+  ``g_lane[3].u_lane.half_index[1]`` instead of ``half_word[4]``; chains 0 and 1 hold no ungated
+  flop and keep a gated tail, which the stage reports.
+* The clock-tree stage moves port registers later than 25 ps after their mean on estimates, in
+  place of 50 (``CTS_PORT_SKEW_LIMIT``): the probe's worst gap between estimate and extraction is
+  25.3 ps, and the latest registers drift 9 ps by the end of routing.
+* Not changed yet: the leaf that breaks the clock slew at TT (the tree's leaf placement or a slew
+  target with margin for extraction), the hold margin that leaves the shift paths 1.9 ps short at
+  FF after extraction (global route ended at +14.4 ps on estimates), and the ECO's routing, which
+  routes globally anew for every net and then cannot finish on the whole block; the sign-off
+  command's notes on closing (``signoff help closing``, section "ECOs") route an ECO with an
+  incremental global route around its edits (``global_route -start_incremental`` and
+  ``-end_incremental``), which has not been tried here.
+
+Trial of the two changes through the clock tree (place-17, cts-10)
+------------------------------------------------------------------
+
+``make celllist cts FLOW_RUN=tailfix`` on the commit with both changes. Placement: 108,964 cells,
+WNS -334.7 ps at SS, the chains as long as before, chain 10 ending on
+``g_lane[3].u_lane.half_index[1]``, and ``scan_stitch: chain 0 has no ungated flop to end on``
+(and chain 1). Clock tree:
+
+.. code-block:: text
+
+   port_clock: clk mean arrival 528.9 ps over 579 port registers
+   port_clock: 24 registers of clknet_leaf_45_clk_regs on clkbuf_port_7 from clknet_4_15__leaf_clk_regs, predicted +33.0 ps from the mean
+   port_clock: 12 registers of clknet_leaf_50_clk_regs on clkbuf_port_12 from clknet_3_7_0_clk_regs, predicted -32.5 ps from the mean
+   port_clock: clk gave 14 branches
+   cells              131151  (taps, fill and decap excluded)
+   fast hold worst     -43.4 ps  TNS -2999.8 ps
+
+Chain 10's gated tail no longer counts as a port register (579 in place of 581). The step gave 14
+branches in place of 9, each as near the mean as the tree's levels allow: the moved registers are
+predicted between -32.5 and +33.0 ps, so the limit of 25 ps is a target that the tree's level
+steps of about 40 to 65 ps cannot always meet, and the latest of them keep 29.5 ps for the
+estimate-to-extraction gap and the drift that finish-05 showed (25.3 and 9.4 ps). The trial was
+not routed.

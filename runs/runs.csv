@@ -81,3 +81,6 @@ route-07,working tree after c461277,detailed route,,,,0,0,19070,133521,rebuild o
 finish-05,working tree after c461277,finish and GDS,,,,,,19070,133521,rebuild on route-07; finished layout at 20:34 and its GDS at 20:39 (about 10 min after routing ended); renames the 1649 scan-stitch nets
 eco-06,working tree after c461277,ECO on finish-05,5.6,0,-1.9,,,,133521,three starts of make signoff's ECO loop; extracted setup +5.6 ps SS and hold -1.9 ps FF (TNS -5.1); 5 port registers past 62.5 ps (chain 10's gated tail at +96.9); 16 hold buffers; 19 cells and 31 to 33 nets; the block-wide router found 1230 then 1136 violations (M1 320 and M2 814 metal spacing) and stopped in its third pass with DRT-1231 on an untouched net (start 1 _021397_; start 2 scan_enable_0_115_net); third start stopped; no layout written
 clockprobe-01,working tree after c461277,port-register clock arrivals on finish-05,,,,,,,,scripts/clock_probe.tcl at SS: 585 port registers; mean 455.9 ps extracted against 510.7 ps on placement estimates; 5 registers past 62.5 ps on extraction (chain 10's tail behind a lane's half-word gate at +97.8; four at +65.1 to +71.1 that read +51.4 to +59.4 on estimates); extracted minus estimated offset -15.6 to +25.3 ps (median -2.2)
+signoff-06,working tree after c461277,sign-off of finish-05 before the ECO,5.6,0,-1.9,,0,19070,133521,signoff run -D layout=base -j 8 (29 min 11 s): SIGNOFF FAIL with 26 passed; slack fails on hold at FF (-1.9 ps at 4 scan-shift endpoints in every mode); clocks fails on port skew (chain 10's gated tail 73.3 ps against 62.5) and on clock slew at TT (82.8 ps at 5 pins of a 72 um leaf of u_out's descriptor clock); record fails on wire length (744060 um against release 1.0's 724000); rtl passes 7 of 7 on a routed layout; drop 1.75% VDD 1.66% VSS; 80.0 mW
+place-17,working tree of 9b1b1da,detail place,-334.7,-8925,-12.4,,,16998,108964,trial flow run tailfix with scan chains ending on an ungated flop; chain 10 ends on g_lane[3].u_lane.half_index[1] in place of the gated half_word[4]; chains 0 and 1 hold no ungated flop and keep a gated tail; chain lengths unchanged
+cts-10,working tree of 9b1b1da,clock tree and repair,0.0,0,-43.4,,,18887,131151,trial flow run tailfix on place-17 with CTS_PORT_SKEW_LIMIT 25: mean 528.9 ps over 579 port registers; 14 new port branches (9 in cts-09) predicted -32.5 to +33.0 ps from the mean; hold before global route -31.9 SS -43.4 FF; not taken further

@@ -15,21 +15,34 @@ layout of the same run.
 
 ## Status
 
-**Closure pass 2 is under way; release 1.0 below stays the layout of record until it ends.**
-Synthesis now keeps every flip-flop and each state machine's encoding (`flow/scripts/synth.tcl`
-and `-nofsm` in `flow/config.mk`), and the 16 register bits that it still replaces by a constant
-are listed under `[[retimed]]` in `signoff/kilkee_zenc.toml`. On that netlist the `rtl` check
-passes (rtl-03: 7 of 7 items; 42 of 72,723 compare points rest on its random cycles, and each of
-them toggled and stayed equal in the lock-step replay replay-03). The whole flow runs again from
-it: synth-05, place-14 (`runs/place-14.png`), cts-07, grt-07 (no overflow, setup met, hold
-+21.1 and +14.4 ps at SS and FF on estimates), route-05 (no violation, no antenna violation) and
-finish-04 have run; the ECOs, the project's own checks and `signoff run` on its layout have not
-run yet. Those databases did not survive onto a new machine: a rebuild from an empty build folder
-(synth-06 to grt-08, `runs/closure-02.rst`) gave every figure of pass 2 again through global
-route, and stopped where detailed routing begins. This commit therefore
-builds pass 2's netlist; tag `v1.0` builds release 1.0's.
+**Closure pass 2 is not signed off; release 1.0 below stays the layout of record.** Synthesis
+now keeps every flip-flop and each state machine's encoding (`flow/scripts/synth.tcl` and
+`-nofsm` in `flow/config.mk`), and the 16 register bits that it still replaces by a constant are
+listed under `[[retimed]]` in `signoff/kilkee_zenc.toml`. Pass 2 was rebuilt from an empty build
+folder on another machine (synth-07 to finish-05, `runs/closure-02.rst`) with every figure of
+pass 2 again, and routed with no violation in 1 h 23 min (route-07). A whole `signoff run` of its
+finished layout before the ECO (signoff-06) passed every check but two:
 
-**Not signed off: one check stays open as a fault of the sign-off command.** Release 1.0, tagged
+- `slack`: hold at FF misses by 1.9 ps on four scan-shift endpoints (TNS -5.1 ps), in every mode.
+- `clocks`: chain 10's tail register, behind a lane's half-word clock gate, is clocked 73.3 ps
+  after the mean of the 581 port registers (limit 62.5), since it drives `scan_out[10]`; and five
+  register clock pins of a 72 um leaf net of `u_out`'s gated descriptor clock see 82.8 ps of slew
+  at TT (limit 60).
+
+The `rtl` check passes on that finished layout (7 of 7 items), as on the clock-tree database
+(rtl-05), so its `tool:` row has left `signoff/pending`. The ECO, which should have mended the hold
+misses, could not route on this layout (eco-06): the router, run on the whole block in the ECO's
+session, stopped twice on a pin of a net that the ECO had not touched (DRT-1231), each start
+after about 40 minutes, and the third start was stopped. A probe of the port registers' clock
+arrivals (`scripts/clock_probe.tcl`, clockprobe-01) showed the flow's estimates 13 to 25 ps kind
+to the late registers, so this commit ends each scan chain on an ungated flop and lowers the
+clock-tree stage's port-register limit from 50 to 25 ps (`flow/scripts/scan_stitch.tcl`,
+`flow/config.mk`); a trial run took those changes through placement and the clock tree
+(place-17, cts-10). The clock-slew leaf, the hold margin of the shift paths and the ECO's routing
+are not yet changed. This commit therefore builds pass 3's netlist and placement; tag `v1.0`
+builds release 1.0's.
+
+**Release 1.0 is not signed off: one check stays open there as a fault of the sign-off command.** Release 1.0, tagged
 `v1.0`, is the final layout of run signoff-05: `make signoff SIGNOFF_FLAGS=--record` in a checkout of commit
 97817b2, in which synthesis, floorplan, placement, clock tree, routing and finish were the
 release run's (release-01, a clean clone of commit ebc0d9f, RTL 04d7fe8: runs synth-04 to
@@ -41,7 +54,7 @@ miss (3.5 ps at SS at a write-data pin of the output-buffer memory, signoff-03) 
 `shift`, `capture`) at every corner then passed every check but one (signoff-05, recorded in
 `runs/signoff.csv`): `SIGNOFF OPEN kilkee_zenc (not signed off): 27 passed; open: rtl`. Setup,
 hold, port skew, clocks, slew and load, IR drop (1.75% VDD, 1.82% VSS), power, `routing`, `drc`
-and `lvs` all pass. What stands, each in `signoff/pending` with its figure and cause:
+and `lvs` all pass. What stood open at release 1.0, each in the `signoff/pending` of tag `v1.0` with its figure and cause:
 
 - The `rtl` check, a `tool:` row: on the final netlist it reports `mf_valid` and 2,005 of 23,721
   registers, pairing registers that synthesis merged or recoded with the wrong RTL partners
@@ -53,7 +66,7 @@ and `lvs` all pass. What stands, each in `signoff/pending` with its figure and c
 - The `seq_buf1` pin-side item of the floorplan check (its logic lies on both sides).
 
 Also open: mutants 92, 94, 98 and 106, which keep their written reasons in
-`doc/design_review.rst`, and design-review row D5. No run has yet taken this commit from a clean
+`doc/design_review.rst`, and design-review row D5. No run took release 1.0's commit from a clean
 clone through every stage; the stages before the ECO were reused by content, not run again.
 
 ## Targets and results
@@ -107,12 +120,13 @@ never committed.
 | `make eco` | the ECO on the finished layout's extraction: slew, load and hold repair, LVT clock cells as a guard and port-register clock branches, rerouted where it changes a net; then the setup ECO, which swaps cells on paths under 5 ps of setup for their faster twins of the same footprint without moving a cell or a wire; written as a layout of its own (`base_eco`) |
 | `make views` | the hand-off views of the final layout under `build/views`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and each mode's SDC |
 | `make rtl_replay` | the RTL and the synthesized netlist in lock step over the bench's runs |
-| `make signoff` | everything from a clean checkout to GDS and the ECO (run again, at most twice, while it names nets that it must route again), then the project's own checks on the routed database and `signoff run` in every mode (`SIGNOFF_FLAGS=--record` records the closing run's figures in `runs/signoff.csv`); it runs outside CI, and took 7 h 31 min from a clean clone at a 42.3 GB peak (release-01), and 1 h 21 min with the stages before the ECO kept (signoff-04) |
+| `make signoff` | everything from a clean checkout to GDS and the ECO (run again, at most twice, while it names nets that it must route again), then the project's own checks on the routed database and `signoff run` in every mode (`SIGNOFF_FLAGS=--record` records the closing run's figures in `runs/signoff.csv`); the project's own checks run beside the sign-off command; it runs outside CI, and took 7 h 31 min from a clean clone at a 42.3 GB peak (release-01), and 1 h 21 min with the stages before the ECO kept (signoff-04); on a later machine the stages through the finished layout took 2 h 23 min (synth-07 to finish-05) |
 
 ## Own checks
 
-The sign-off command does not measure these targets, or, for the last row, misjudges them, so the
-project's own scripts do, and each stands as an open row in `signoff/pending`.
+The sign-off command does not measure these targets, or, for the last row, misjudged them at
+release 1.0, so the project's own scripts do; each of the first four stands as a row in
+`signoff/pending`.
 
 | Check | Script | Seen to fail on |
 |---|---|---|
@@ -123,7 +137,8 @@ project's own scripts do, and each stands as an open row in `signoff/pending`.
 | `HUF_LANES` only 2 or 4 | `scripts/check_lanes.sh` | `tests/cases/huf_lanes_three.patch` |
 | Latency of lone Huffman blocks | bench `modes` | `tests/faults/lane_stall.patch` |
 | Supply shapes within the deck's width limits on M4 to M7 | `flow/scripts/pdn_check.tcl` | the grid of place-11 (7,172 shapes too wide) |
-| RTL and netlist equal, in place of the `rtl` check (a `tool:` row) | `scripts/rtl_replay.sh` | a netlist copy with one flop's D input tied low; the final netlist as OpenROAD writes it, whose instances its reader cannot parse (replay-02) |
+| Port registers' clock arrivals on extraction against the flow's estimates (a probe that prints figures; it judges nothing) | `scripts/clock_probe.tcl` | a parasitics file that does not exist (it stops with an error) |
+| RTL and netlist equal, in place of the `rtl` check while that was a `tool:` row (release 1.0; the check passes on pass 2's layouts, rtl-05 and signoff-06) | `scripts/rtl_replay.sh` | a netlist copy with one flop's D input tied low; the final netlist as OpenROAD writes it, whose instances its reader cannot parse (replay-02) |
 
 ## Layout of the repository
 
