@@ -33,18 +33,8 @@ read_sdc [file dirname [info script]]/../flow/constraints/kilkee_zenc_func.sdc
 set_propagated_clock [all_clocks]
 
 # The port registers of clk, as the flow's clock ECO collects them
+source [file dirname [info script]]/../flow/scripts/clock_eco.tcl
 set ports [get_ports {lit_* seq_* mf_* out_* scan_in* scan_out*}]
-proc port_registers { ports } {
-  set registers [dict create]
-  foreach path [find_timing_paths -from $ports -group_path_count 10000 -endpoint_path_count 1 \
-                  -unique_paths_to_endpoint] {
-    dict set registers [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
-  }
-  foreach path [find_timing_paths -to $ports -group_path_count 10000 -endpoint_path_count 1] {
-    dict set registers [get_full_name [get_cells -of_objects [get_property $path startpoint]]] 1
-  }
-  return [dict keys $registers]
-}
 
 proc arrivals { cells } {
   set result [dict create]
@@ -69,7 +59,7 @@ proc arrivals { cells } {
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
-set cells [port_registers $ports]
+set cells [dict keys [port_registers $ports]]
 set estimated [arrivals $cells]
 
 read_spef $::env(PROBE_SPEF)

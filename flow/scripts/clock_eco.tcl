@@ -81,6 +81,20 @@ proc memory_hold_uncertainty { {value ""} } {
   }
 }
 
+# The registers on paths from and to the ports, as a dict keyed by the
+# timer's cell names (scripts/clock_probe.tcl reads them too)
+proc port_registers { ports } {
+  set registers [dict create]
+  foreach path [find_timing_paths -from $ports -group_path_count 10000 -endpoint_path_count 1 \
+                  -unique_paths_to_endpoint] {
+    dict set registers [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
+  }
+  foreach path [find_timing_paths -to $ports -group_path_count 10000 -endpoint_path_count 1] {
+    dict set registers [get_full_name [get_cells -of_objects [get_property $path startpoint]]] 1
+  }
+  return $registers
+}
+
 # Give late port registers a clock branch of their own
 # The port budgets count from the mean clock arrival at the port registers,
 # and each port register must be clocked within 5% of the period of it. The
@@ -94,14 +108,7 @@ proc balance_port_clocks { clock_name ports limit depth } {
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 
   # Collect the registers on paths from and to the ports
-  set registers [dict create]
-  foreach path [find_timing_paths -from $ports -group_path_count 10000 -endpoint_path_count 1 \
-                  -unique_paths_to_endpoint] {
-    dict set registers [get_full_name [get_cells -of_objects [get_property $path endpoint]]] 1
-  }
-  foreach path [find_timing_paths -to $ports -group_path_count 10000 -endpoint_path_count 1] {
-    dict set registers [get_full_name [get_cells -of_objects [get_property $path startpoint]]] 1
-  }
+  set registers [port_registers $ports]
 
   # Their clock arrivals and mean
   # The timer's names differ from the database's in their escapes, so each
