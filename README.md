@@ -21,13 +21,15 @@ now keeps every flip-flop and each state machine's encoding (`flow/scripts/synth
 listed under `[[retimed]]` in `signoff/kilkee_zenc.toml`. Pass 2 was rebuilt from an empty build
 folder on another machine (synth-07 to finish-05, `runs/closure-02.rst`) with every figure of
 pass 2 again, and routed with no violation in 1 h 23 min (route-07). A whole `signoff run` of its
-finished layout before the ECO (signoff-06) passed every check but two:
+finished layout before the ECO (signoff-06) passed every check but three:
 
 - `slack`: hold at FF misses by 1.9 ps on four scan-shift endpoints (TNS -5.1 ps), in every mode.
 - `clocks`: chain 10's tail register, behind a lane's half-word clock gate, is clocked 73.3 ps
   after the mean of the 581 port registers (limit 62.5), since it drives `scan_out[10]`; and five
   register clock pins of a 72 um leaf net of `u_out`'s gated descriptor clock see 82.8 ps of slew
   at TT (limit 60).
+- `record`: `runs/signoff.csv` holds release 1.0's figures, and this layout has 744,060 um of
+  wire against 724,000; a closing run with `--record` writes its own.
 
 The `rtl` check passes on that finished layout (7 of 7 items), as on the clock-tree database
 (rtl-05), so its `tool:` row has left `signoff/pending`. The ECO, which should have mended the hold
@@ -39,8 +41,8 @@ to the late registers, so this commit ends each scan chain on an ungated flop an
 clock-tree stage's port-register limit from 50 to 25 ps (`flow/scripts/scan_stitch.tcl`,
 `flow/config.mk`); a trial run took those changes through placement and the clock tree
 (place-17, cts-10). The clock-slew leaf, the hold margin of the shift paths and the ECO's routing
-are not yet changed. This commit therefore builds pass 3's netlist and placement; tag `v1.0`
-builds release 1.0's.
+are not yet changed. This commit therefore builds pass 2's netlist with pass 3's scan chains and clock-tree
+balancing; tag `v1.0` builds release 1.0's.
 
 **Release 1.0 is not signed off: one check stays open there as a fault of the sign-off command.** Release 1.0, tagged
 `v1.0`, is the final layout of run signoff-05: `make signoff SIGNOFF_FLAGS=--record` in a checkout of commit
