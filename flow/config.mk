@@ -97,6 +97,11 @@ export FLOW_SDC_PATH = $(SDC_FILE)
 export CTS_BUF_LIST = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export CTS_CLUSTER_SIZE = 24
 export CTS_CLUSTER_DIAMETER = 40
+# A clock net with a flop further than this from its driver, in um, has the
+# driver moved to the middle of its loads after the tree (cts_post.tcl): the
+# one leaf of closure pass 2 with a flop beyond 60 um missed the clock slew
+# limit at TT (signoff-06, slewprobe-01)
+export CTS_LEAF_SPAN_LIMIT = 55
 export SKIP_CTS_REPAIR_TIMING = 1
 # Port registers later than this after their mean on estimates get a branch
 # of their own after the tree. Sign-off allows 62.5 ps; on finish-05 the
@@ -135,7 +140,7 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_pre.tcl
 # The ECO mends only what misses the sign-off limits, since any net that it
 # changes costs a detailed route of the whole block (eco-02); the margins are
 # taken before routing.
-export ECO_HOLD_MARGIN = 0
+export ECO_HOLD_MARGIN = 3
 export ECO_SLEW_MARGIN = 0
 export ECO_PORT_SKEW_LIMIT = 62.5
 # Nets that the ECO's router finds no access point on unless they are routed

@@ -128,6 +128,8 @@ $(FLOW_STAMPS)/finish.sha: $(FLOW_STAMPS)/route.sha FORCE
 # merge.
 $(FLOW_STAMPS)/eco.sha: $(FLOW_STAMPS)/finish.sha FORCE
 	@mkdir -p $(FLOW_ECO_RESULTS)
+	@cmp -s $(FLOW_RESULTS)/6_final.odb $(FLOW_ECO_RESULTS)/6_eco_in.odb || \
+	  rm -f $(FLOW_ECO_RESULTS)/6_eco_reroute.txt
 	@cp $(FLOW_RESULTS)/6_final.odb $(FLOW_ECO_RESULTS)/6_eco_in.odb
 	@cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_ECO_RESULTS)/6_eco_in.sdc
 	@cp $(FLOW_RESULTS)/6_final.spef $(FLOW_ECO_RESULTS)/6_eco_in.spef

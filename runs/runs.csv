@@ -84,3 +84,6 @@ clockprobe-01,working tree after c461277,port-register clock arrivals on finish-
 signoff-06,working tree after c461277,sign-off of finish-05 before the ECO,5.6,0,-1.9,,0,19070,133521,signoff run -D layout=base -j 8 (29 min 11 s): SIGNOFF FAIL with 26 passed; slack fails on hold at FF (-1.9 ps at 4 scan-shift endpoints in every mode); clocks fails on port skew (chain 10's gated tail 73.3 ps against 62.5) and on clock slew at TT (82.8 ps at 5 pins of a 72 um leaf of u_out's descriptor clock); record fails on wire length (744060 um against release 1.0's 724000); rtl passes 7 of 7 on a routed layout; drop 1.75% VDD 1.66% VSS; 80.0 mW
 place-17,working tree of 9b1b1da,detail place,-334.7,-8925,-12.4,,,16998,108964,trial flow run tailfix with scan chains ending on an ungated flop; chain 10 ends on g_lane[3].u_lane.half_index[1] in place of the gated half_word[4]; chains 0 and 1 hold no ungated flop and keep a gated tail; chain lengths unchanged
 cts-10,working tree of 9b1b1da,clock tree and repair,0.0,0,-43.4,,,18887,131151,trial flow run tailfix on place-17 with CTS_PORT_SKEW_LIMIT 25: mean 528.9 ps over 579 port registers; 14 new port branches (9 in cts-09) predicted -32.5 to +33.0 ps from the mean; hold before global route -31.9 SS -43.4 FF; not taken further
+slewprobe-01,working tree after 3b1e2c7,clock slew estimates of cts-09 against finish-05's extraction,,,,,,,,scripts/clock_slew_probe.tcl: clknet_4_12__leaf_u_out.descriptor_clk 68.0 ps SS estimate and 82.8 ps TT extracted with a flop 73.8 um from its driver; every other clock net at most 52.2 ps TT and 1.07 times its estimate; every other net with flop loads at most 50.5 um and 45.5 ps TT
+holdprobe-01,working tree after 3b1e2c7,FF hold of grt-09's estimates against finish-05's extraction,,,,-1.9,,,,scripts/hold_probe.tcl: 47304 register pins timed on both sides; sign-off's four FF misses fell 16.9 to 24.5 ps from global route; 81 pins fell by more than 15 ps; 9318 pins under 20 ps and 18182 under 25 ps on the estimates
+eco-07,working tree after 3b1e2c7,ECO on finish-05 with an incremental global route (trial),5.6,0,-1.9,,,,133521,flow run ecotest at 6 threads in a 36 GiB memory cgroup beside the tree stage: 16 hold buffers; 19 cells and 31 nets; pin access 9 min 56 s; first routing pass at 20% with 0 violations and 33 GB; stopped by the cgroup at 36 GiB after 19 min; no layout

@@ -4,6 +4,76 @@ source $::env(FLOW_SCRIPT_DIR)/stage_report.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Move the driver of a long leaf to the middle of its loads
+# The slew estimate misjudges a leaf whose flops lie far from its driver: on
+# closure pass 2 a leaf of u_out's gated descriptor clock, driven from its
+# east end with a flop 73.8 um away, read 68.0 ps at SS on these estimates
+# and 82.8 ps at TT on the extraction of the finished layout (limit 60),
+# while no other clock net read more at TT than 1.07 times its estimate or
+# more than 52.2 ps (slewprobe-01). It was the only leaf with a flop more
+# than 60 um from its driver; the next ones reached 50.5 um and read at most
+# 45.5 ps at TT. A buffer for the far flops alone would leave the wire as
+# long, so the driver moves to the middle of its loads' bounding box, which
+# halves the longest run; legalization follows below. This runs before the
+# memory buffers are made: an earlier form of it, run after them, stopped on
+# EST-0104 (inconsistent parasitics state).
+set leaf_span_limit [expr { $::env(CTS_LEAF_SPAN_LIMIT) * $dbu }]
+set moved 0
+foreach net [$block getNets] {
+  if { [$net getSigType] ne "CLOCK" } {
+    continue
+  }
+  set driver NULL
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    }
+  }
+  if { $driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]] } {
+    continue
+  }
+  lassign [$driver getAvgXY] found driver_x driver_y
+  if { !$found } {
+    error "cts_post: no location for the driver of [$net getName]"
+  }
+  set far 0
+  set xs {}
+  set ys {}
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    if { !$found } {
+      error "cts_post: no location for [[$iterm getInst] getName]'s clock pin"
+    }
+    lappend xs $x
+    lappend ys $y
+    set master [[[$iterm getInst] getMaster] getName]
+    if { ([string match *DFF* $master] || [string match SDF* $master]) &&
+         abs($x - $driver_x) + abs($y - $driver_y) > $leaf_span_limit } {
+      incr far
+    }
+  }
+  if { $far == 0 } {
+    continue
+  }
+  set inst [$driver getInst]
+  set centre_x [expr { ([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 }]
+  set centre_y [expr { ([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 }]
+  lassign [$inst getLocation] old_x old_y
+  $inst setLocation [expr { $old_x + $centre_x - $driver_x }] [expr { $old_y + $centre_y - $driver_y }]
+  set longest 0
+  foreach x $xs y $ys {
+    set longest [expr { max($longest, abs($x - $centre_x) + abs($y - $centre_y)) }]
+  }
+  puts [format "cts_post: %s had %d flops over %s um from %s; moved to (%.1f, %.1f) um, %.1f um to the furthest load" \
+    [$net getName] $far $::env(CTS_LEAF_SPAN_LIMIT) [$inst getName] [expr { double($centre_x) / $dbu }] \
+    [expr { double($centre_y) / $dbu }] [expr { double($longest) / $dbu }]]
+  incr moved
+}
+puts "cts_post: $moved long leaves' drivers moved"
+
 # Collect the register tree's leaf buffers
 # A leaf is a tree buffer reached from the clk port through buffers alone
 # whose output drives at least one flop. Leaves that drive clock gates only

@@ -23,11 +23,13 @@ proc eco_slack { label } {
 # Take the fill out, so the repair has room
 remove_fillers
 
-# Route globally again
-# The database keeps no guides, which the detailed router needs for the
-# nets that the repair adds or changes. The detailed wires stay as they are.
+# Global routing covers only the nets that the ECO changes
+# A full global route gave every net new guides, and the detailed router then
+# worked on the whole block: 1,230 and 1,136 violations and a stop on
+# DRT-1231 in each of two starts of about 40 minutes (eco-06). The
+# incremental global route below guides only the nets whose pins the ECO
+# adds, resizes or moves; the other nets keep their detailed wires.
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-global_route
 
 # Read the finished layout's extraction for each corner
 # The repair then sees the extracted nets; nets that it adds or changes are
@@ -88,7 +90,6 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
-global_route -end_incremental
 check_placement -verbose
 
 # Find the nets whose pins were added, resized or moved
@@ -109,8 +110,6 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $changed] cells new, resized or moved; [dict size $touched] nets on them"
-
-orfs_write_db $::env(RESULTS_DIR)/6_eco_placed.odb
 
 # Reroute the touched nets
 # A fresh session's detailed router rebuilds pin access and track assignment
@@ -141,16 +140,29 @@ foreach name [lsort -unique $reroute] {
     puts "eco: no net $name in this layout to route again"
     continue
   }
+  # Reconnecting a pin puts the net on the incremental global route's list
+  if { ![dict exists $touched $name] } {
+    set iterm [lindex [$net getITerms] 0]
+    if { $iterm ne "" } {
+      $iterm disconnect
+      $iterm connect $net
+    }
+  }
   dict set touched $name $net
   puts "eco: $name routed again, named before"
 }
-if { [dict size $touched] > 0 } {
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if { $wire ne "NULL" } {
-      odb::dbWire_destroy $wire
-    }
+
+# Take the touched nets' wires out, and guide them
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
   }
+}
+global_route -end_incremental
+orfs_write_db $::env(RESULTS_DIR)/6_eco_placed.odb
+
+if { [dict size $touched] > 0 } {
   puts "eco: [dict size $touched] nets to route"
   if { [catch { detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -verbose 1 } message] } {
     set log_file $::env(LOG_DIR)/6_eco.log

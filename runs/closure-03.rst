@@ -1,0 +1,114 @@
+closure-03: third closure pass, from the stages that its fixes change
+=====================================================================
+
+Closure pass 2's finished layout (finish-05) missed sign-off on three counts (signoff-06): hold at
+FF at four endpoints by up to 1.9 ps, the port skew of chain 10's gated tail (73.3 ps against
+62.5) and the clock slew at TT on one leaf of u_out's descriptor clock (82.8 ps against 60). Its
+ECO (eco-06) could not route. Pass 3 takes one fix for each, from the earliest stage that it
+changes, as flow run ``base`` in the working build of the repository at the pinned thread count of
+8:
+
+- scan chains end on an ungated flop, and the tree stage balances port registers to 25 ps in
+  place of 50 (both in commit 9b1b1da, tried through the tree as cts-10);
+- the tree stage moves the driver of a clock net whose flops lie far from it to the middle of its
+  loads (``CTS_LEAF_SPAN_LIMIT``, slewprobe-01 below);
+- the ECO routes only the nets that it changes, by an incremental global route in place of a full
+  one (eco-07 below), and repairs hold to 3 ps on the extraction in place of 0.
+
+Synthesis and the floorplan were the same as pass 2's (their stamps matched); placement ran again
+for the new chains. This record gains a section as each stage finishes.
+
+Clock slew: the tree stage's estimates against the extraction (slewprobe-01)
+-----------------------------------------------------------------------------
+
+``scripts/clock_slew_probe.tcl`` (new) writes, for each clock net, the worst slew at its loads
+other than tree buffers and the distance from its driver to its furthest flop. It was run on
+pass 2's clock-tree database (cts-09) at SS with the clock wires estimated on M5, as the tree
+stage estimates them, and on its finished layout (finish-05) at TT with sign-off's extraction
+(``build/signoff/finish05/parasitics/TT.spef``). It stops with an error on a corner that has no
+library (seen with ``PROBE_CORNER=XX``).
+
+.. code-block:: text
+
+   net                                      SS estimate  flop span  TT extracted
+   clknet_4_12__leaf_u_out.descriptor_clk    68.0 ps      73.8 um    82.8 ps
+   every other clock net (2,263)              -            -         52.2 ps at most (clknet_memory_6)
+   every other net with flop loads            -           50.5 um    45.5 ps at most
+   largest TT/SS ratio of the other nets      1.07 (clknet_leaf_38_clk, 32.2 to 34.3 ps)
+
+The tree stage upsizes a driver only where a load reads over 75 ps on these estimates, so the
+68.0 ps leaf was left as built. Its driver stood at its east end; sign-off's TT extraction gives
+the net 17.1 fF and 3,068 Ohm of resistance summed over its segments. In trial sessions of the
+same measurement with other wire settings, no setting separated it from the rest: with the clock
+wires on M3, or every wire on M3, it read 68.0 ps again, and with every wire on M2, 89.8 ps, where
+other nets then read up to 95.5 ps. What set it apart was the distance from its driver to its
+flops, 73.8 um against at most 50.5 um on every other net with flop loads. ``cts_post.tcl`` now
+moves the driver of any clock net with a flop more than ``CTS_LEAF_SPAN_LIMIT`` (55 um) away to the
+middle of its loads' bounding box, ahead of legalization. On cts-09 the step moved this one driver,
+from x = 198.8 um to 162.6 um, leaving 37.5 um to the furthest load; in a trial session the
+net's estimate with every wire on M2 fell from 89.8 to 55.5 ps, and its parent's loads read 27.1
+to 32.9 ps.
+
+Hold: global-route estimates against the extraction (holdprobe-01)
+-------------------------------------------------------------------
+
+``scripts/hold_probe.tcl`` (new) writes the hold slack at FF of every register's D and SI pin. It
+was run on pass 2's global-route database (grt-09) with the flow's constraints on global-route
+estimates, and on its finished layout (finish-05) with the functional constraints on sign-off's FF
+extraction. It stops with an error on a database that does not exist (seen with ``PROBE_DB=x``).
+
+.. code-block:: text
+
+   endpoint                                            grt-09    finish-05   fall
+   g_lane[0].u_lane.ob_req_data[63]/SI                 16.5 ps   -1.9 ps     18.4
+   u_input.g_lane[2].u_lane.written_word[48]/SI        15.7      -1.2        16.9
+   u_input.check_literal_lengths/SI                    23.4      -1.1        24.5
+   u_input.seq_ended/D                                 19.3      -0.9        20.2
+   pins timed on both sides                            47,304
+   pins whose slack fell by more than 15 ps            81
+   pins under 20 / 25 ps on the estimates              9,318 / 18,182
+
+These are sign-off's four misses, with its figures. On the worst, the launch flop's
+clock-to-output delay fell from 61.3 to 48.9 ps from the estimates to the extraction. A repair
+margin that covered the largest fall at global route would have put 18,182 endpoints under repair,
+about seven times the 2,420 hold buffers that global route added with 15 (grt-09), so the margin
+stays at 15 and the ECO repairs hold on the extraction. Its margin goes from 0 to 3 ps, which on
+finish-05 covers 10 endpoints in place of 4, so that a fresh extraction after the ECO keeps some
+room.
+
+ECO with an incremental global route, trial on finish-05 (eco-07, stopped)
+---------------------------------------------------------------------------
+
+``eco.tcl`` no longer runs a full ``global_route``, which gave every net new guides and set the
+detailed router to work on the whole block (eco-06: 1,230 and then 1,136 violations, and a stop
+on DRT-1231 at an untouched net in each of two starts). The stage opens an incremental global
+route before its edits and, once the new and moved cells are legal, takes out the wires of every
+net on them and closes the incremental route, so that only those nets get guides; the other nets
+keep their detailed wires. A net named for rerouting (``ECO_REROUTE_NETS`` or a DRT-1231 stop of
+an earlier start) has a pin disconnected and connected again, which puts it on the incremental
+route's list. The stage now also drops the reroute list of an earlier layout when its input
+layout changes (``flow/flow.mk``).
+
+The new stage ran on finish-05's layout as flow run ``ecotest``, with 6 threads, beside the tree
+stage of pass 3, in a memory cgroup of 36 GiB so that it could not take the tree stage's memory:
+
+.. code-block:: text
+
+   eco: extracted fast setup 401.7 ps (TNS 0.0), hold -1.9 ps (TNS -5.1)
+   [INFO RSZ-0032] Inserted 16 hold buffers.
+   eco: 19 cells new, resized or moved; 30 nets on them
+   eco: scan_enable_0_1021_net routed again, named before
+   eco: 31 nets to route
+   [INFO DRT-0267] cpu time = 00:59:28, elapsed time = 00:09:56, memory = 4954.12 (MB), peak = 4991.05 (MB)
+   [INFO DRT-0195] Start 0th optimization iteration.
+       Completing 10% with 0 violations.
+       Completing 20% with 0 violations.
+       elapsed time = 00:04:49, memory = 33064.88 (MB).
+   Maximum resident set size (kbytes): 37729372
+
+The cgroup stopped it 19 min after the start, in the first routing pass, at 36 GiB. Up to then the
+router had found no violation, where eco-06's full global route had left 1,230 after that pass.
+Pin access still covers the whole block (10 min), and the router's memory grows over the whole
+block as in the route stage, so the ECO cannot share the machine with another stage; run alone
+after the finish stage, it has the route stage's 43 GB. Whether this ECO routes to no violation has
+not been seen on finish-05.
