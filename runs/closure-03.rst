@@ -112,3 +112,41 @@ Pin access still covers the whole block (10 min), and the router's memory grows 
 block as in the route stage, so the ECO cannot share the machine with another stage; run alone
 after the finish stage, it has the route stage's 43 GB. Whether this ECO routes to no violation has
 not been seen on finish-05.
+
+Placement to global route (place-18, cts-11, grt-10)
+-----------------------------------------------------
+
+Synthesis and the floorplan kept pass 2's results (synth-07), since their inputs' contents had not
+changed. Placement ran again for the new scan chains and gave the trial's figures (place-17) to the
+last digit. The tree stage moved the one long leaf's driver and then built what the trial had
+built (cts-10), with the same 14 port branches:
+
+.. code-block:: text
+
+   cts_post: clknet_4_12__leaf_u_out.descriptor_clk had 3 flops over 55 um from clkbuf_4_12__f_u_out.descriptor_clk; moved to (162.1, 107.5) um, 37.0 um to the furthest load
+   cts_post: 1 long leaves' drivers moved
+   port_clock: clk mean arrival 528.9 ps over 579 port registers
+   port_clock: clk gave 14 branches
+   [INFO RSZ-0032] Inserted 19344 hold buffers.
+   [INFO RSZ-0038] Inserted 116 buffers in 59 nets.
+   [INFO RSZ-0032] Inserted 2217 hold buffers.
+   Total          5873207       1286463           21.90%             0 /  0 /  0
+
+======================================= ==================== ====================
+Figure                                  closure-02 (pass 2)  closure-03 (pass 3)
+======================================= ==================== ====================
+Placed cells (taps excluded)            108,962 (place-16)   108,964 (place-18)
+Setup WNS at SS before the tree         -336.1 ps            -334.7 ps
+Hold buffers after the tree             19,104 (cts-09)      19,344 (cts-11)
+Port branches after the tree            9                    14, predicted -32.5 to +33.0 ps
+Cells after global route                133,521 (grt-09)     133,539 (grt-10)
+Hold buffers at global route            2,420                2,217
+Global-route usage, overflow            21.96%, 0            21.90%, 0
+Setup at SS and FF after global route   met, met             met, met
+Hold at SS and FF after global route    +21.1, +14.4 ps      +25.5, +14.0 ps
+======================================= ==================== ====================
+
+The new branches are predicted up to 33.0 ps after the mean, over the stage's limit of 25, because
+no tap of the tree lay closer; clockprobe-01 saw late registers move up to 25.3 ps later on
+extraction, which would leave them at 58 ps against 62.5. Times: placement 8 min 29 s, clock tree
+11 min 10 s at 2.7 GB, global route 29 min 32 s at 4.1 GB, each beside probes at 2 threads.
