@@ -88,5 +88,5 @@ slewprobe-01,working tree after 3b1e2c7,clock slew estimates of cts-09 against f
 holdprobe-01,working tree after 3b1e2c7,FF hold of grt-09's estimates against finish-05's extraction,,,,-1.9,,,,scripts/hold_probe.tcl: 47304 register pins timed on both sides; sign-off's four FF misses fell 16.9 to 24.5 ps from global route; 81 pins fell by more than 15 ps; 9318 pins under 20 ps and 18182 under 25 ps on the estimates
 eco-07,working tree after 3b1e2c7,ECO on finish-05 with an incremental global route (trial),5.6,0,-1.9,,,,133521,flow run ecotest at 6 threads in a 36 GiB memory cgroup beside the tree stage: 16 hold buffers; 19 cells and 31 nets; pin access 9 min 56 s; first routing pass at 20% with 0 violations and 33 GB; stopped by the cgroup at 36 GiB after 19 min; no layout
 place-18,working tree of 6e22b1b,detail place,-334.7,-8925,-12.4,,,16998,108964,pass 3 flow run base; synthesis and floorplan kept from synth-07 by content; the tailfix trial's figures (place-17) to the last digit
-cts-11,working tree of 6e22b1b,clock tree and repair,0.0,0,-43.4,,,18888,131163,pass 3: the driver of clknet_4_12__leaf_u_out.descriptor_clk moved to the middle of its loads at (162.1, 107.5) um, 37.0 um from its furthest load (CTS_LEAF_SPAN_LIMIT 55); 19344 hold buffers; mean 528.9 ps over 579 port registers; 14 port branches predicted -32.5 to +33.0 ps; 11 min 10 s at 2.7 GB
+cts-11,working tree of 6e22b1b,clock tree and repair,0.0,0,-43.4,,,18888,131163,pass 3: the driver of clknet_4_12__leaf_u_out.descriptor_clk moved to the middle of its loads at x 162.1 um y 107.5 um and 37.0 um from its furthest load (CTS_LEAF_SPAN_LIMIT 55); 19344 hold buffers; mean 528.9 ps over 579 port registers; 14 port branches predicted -32.5 to +33.0 ps; 11 min 10 s at 2.7 GB
 grt-10,working tree of 6e22b1b,global route and repair,0.0,0,14.0,0,,19070,133539,pass 3: 21.90% usage without overflow; 116 repair buffers and 2217 hold buffers; setup met at SS and FF; hold +25.5 SS and +14.0 FF on estimates; 29 min 32 s at 4.1 GB
