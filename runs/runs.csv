@@ -12,7 +12,7 @@ place-06,2b87a72 with flow SDC of 03:09,detailed place,-329,-9500,-14.6,,,16743,
 place-07,2b87a72 with flow SDC of 03:09,detailed place,-293,-6671,-13.8,,,16757,106779,code copies turned to face east (MY); their pins pass the floorplan check; worst paths u_huf_build.g_lane[*].state_q; placer congestion 0.994; check_floorplan 96 passed 4 open and 4 stale pending rows
 place-08,2b87a72 with flow SDC of 03:09,detailed place,-348,-8945,-13.7,,,16747,106717,every north-band macro but out_buf faces east with a 20 um channel in front of its pins; 12 of 13 macros pass the pin check (seq_buf1 open: 2664 cells west and 2374 east); placer congestion 1.027; check_floorplan 99 passed 1 open
 place-09,RTL of 9696909,detail place,-387.5,-16454,-14.1,,,16781,107066,RTL with the repeat-check fix (06fa94c); floorplan of place-08; worst paths u_huf_build lane state updates before repair; check_floorplan 99 passed 1 open (seq_buf1 2862 cells west and 2179 east)
-cts-01,RTL of 9696909,clock tree and repair,0.0,0,-105.6,,,19040,134277,setup met at SS after repair; hold left at -105.6 ps (SS) and -81.7 ps (FF) on 1471 endpoints, 1406 of them scan inputs; memories clocked 620 to 741 ps against registers at 500 to 700 ps
+cts-01,RTL of 9696909,clock tree and repair,0.0,0,-105.6,,,19040,134277,setup met at SS after repair; hold left at -105.6 ps (SS) and -81.7 ps (FF) on 1471 endpoints (1406 of them scan inputs); memories clocked 620 to 741 ps against registers at 500 to 700 ps
 place-10,RTL freeze (04d7fe8),detail place,-264.6,-6014,-15.1,,,16804,107026,frozen RTL; scan chains keep each clock gate's flops together; check_floorplan 99 passed 1 open (seq_buf1 2729 cells west and 2298 east)
 cts-02,RTL freeze (04d7fe8),clock tree and repair,0.0,0,-56.9,,,18622,128241,memories hung one level above their leaf; setup met at SS; hold left at -48.6 ps (SS) and -56.9 ps (FF) with TNS -369 and -2510 ps; 15563 hold buffers
 grt-01,RTL freeze (04d7fe8),global route and repair,0.0,0,11.4,0,,18828,130949,zero overflow on M2 to M7 (20.5% of the resource used; M2 and M3 about 38%); total wirelength 978358 um; setup and hold met at both corners on global-route estimates
