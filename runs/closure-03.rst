@@ -150,3 +150,72 @@ The new branches are predicted up to 33.0 ps after the mean, over the stage's li
 no tap of the tree lay closer; clockprobe-01 saw late registers move up to 25.3 ps later on
 extraction, which would leave them at 58 ps against 62.5. Times: placement 8 min 29 s, clock tree
 11 min 10 s at 2.7 GB, global route 29 min 32 s at 4.1 GB, each beside probes at 2 threads.
+
+Detailed route and finish (route-08, finish-06)
+-----------------------------------------------
+
+8 threads and the iteration bound of 20, as route-07:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 31409.
+   [INFO DRT-0199]   Number of violations = 2773.
+   [INFO DRT-0199]   Number of violations = 1764.
+   [INFO DRT-0199]   Number of violations = 35.
+   [INFO DRT-0199]   Number of violations = 0.
+   Elapsed time: 1:23:39[h:]min:sec. CPU time: user 36139.39 sys 1064.25 (741%). Peak memory: 42994604KB.
+
+The finish stage then wrote the GDS and the extraction (its report step took 5 min 22 s). On that
+extraction the ECO stage read:
+
+.. code-block:: text
+
+   eco: extracted slow setup 10.5 ps (TNS 0.0), hold -5.5 ps (TNS -18.7)
+   eco: extracted fast setup 365.3 ps (TNS 0.0), hold -1.4 ps (TNS -4.4)
+   port_clock: clk mean arrival 476.3 ps over 579 port registers
+   port_clock: u_out.out_data[109]$_DFFE_PP_ at 566.3 ps, +90.0 ps from the mean
+
+120 port registers of ``u_out`` (``out_data`` and ``out_bytes``) lay 85.4 to 90.0 ps after the mean,
+against 62.5. They are the registers of the five 24-register branches that the tree stage had hung
+from ``clknet_4_15__leaf_clk_regs`` at a predicted +30.1 to +33.0 ps (cts-11): the tree stage's
+estimates put those branches about 57 ps early. With the stage's old limit of 50 ps, pass 2 had
+not moved them, and they passed sign-off there (signoff-06 failed port skew only on chain 10's
+tail). The lower limit thus traded one late register for 120; the estimate of a new branch, not
+the limit, is what misleads.
+
+ECO on finish-06 (eco-08, two starts, stopped)
+----------------------------------------------
+
+``make eco`` on finish-06, alone on the machine, at 8 threads. The port-register step hung the
+five late ``u_out`` branches from ``clknet_3_7_0_clk_regs``, one level up, at a predicted -7.8 to
+-10.0 ps; with them, setup at SS read -10.5 ps (TNS -30.3) and hold at FF -23.3 ps on the
+extraction and the estimates of the new nets (EST-0027: wire-load models, since the stage no
+longer routes every net globally). Hold repair to 3 ps added 11 buffers:
+
+.. code-block:: text
+
+   port_clock: clk gave 5 branches
+   eco: balanced slow setup -10.5 ps (TNS -30.3), hold -5.5 ps (TNS -24.7)
+   eco: balanced fast setup 316.6 ps (TNS 0.0), hold -23.3 ps (TNS -67.1)
+   [INFO RSZ-0032] Inserted 11 hold buffers.
+   eco: 16 cells new, resized or moved; 24 nets on them
+
+Start 1 stopped 19 min in with DRT-1231 at ``g_lane[0].u_lane.ob_req_data[29]/SE``, a pin of
+``scan_enable_0_836_net``, which the ECO had not touched; the stage wrote the net to its reroute
+list, as designed. Start 2 routed it again with the 25 others. Its first pass ended with as many
+violations as eco-06's full global route had left, over the whole block:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 1216.
+   Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5
+   Metal Spacing      334    774      0      3      0      2      0      0
+   Short                0     24      4      8      0      4      0     10
+   [INFO DRT-0267] cpu time = 02:28:56, elapsed time = 00:19:43, memory = 42076.88 (MB), peak = 44012.49 (MB)
+
+So the incremental global route was not what set the router to work on the whole block: the
+first pass found M1 and M2 spacing violations far from the 26 nets, as in eco-06, whose M1
+violations lie where no signal wire runs (the layout has no M1 wire). Their cause has not been
+found; the report of the stopped start was not written. With eco-06's second start in mind
+(1,136 violations after its second pass), start 2 was stopped in its second pass, and the
+finished layout before the ECO went to sign-off (signoff-07).

@@ -90,3 +90,6 @@ eco-07,working tree after 3b1e2c7,ECO on finish-05 with an incremental global ro
 place-18,working tree of 6e22b1b,detail place,-334.7,-8925,-12.4,,,16998,108964,pass 3 flow run base; synthesis and floorplan kept from synth-07 by content; the tailfix trial's figures (place-17) to the last digit
 cts-11,working tree of 6e22b1b,clock tree and repair,0.0,0,-43.4,,,18888,131163,pass 3: the driver of clknet_4_12__leaf_u_out.descriptor_clk moved to the middle of its loads at x 162.1 um y 107.5 um and 37.0 um from its furthest load (CTS_LEAF_SPAN_LIMIT 55); 19344 hold buffers; mean 528.9 ps over 579 port registers; 14 port branches predicted -32.5 to +33.0 ps; 11 min 10 s at 2.7 GB
 grt-10,working tree of 6e22b1b,global route and repair,0.0,0,14.0,0,,19070,133539,pass 3: 21.90% usage without overflow; 116 repair buffers and 2217 hold buffers; setup met at SS and FF; hold +25.5 SS and +14.0 FF on estimates; 29 min 32 s at 4.1 GB
+route-08,working tree of 6e22b1b,detailed route,,,,,0,,,pass 3: 31409 then 2773 then 1764 then 35 then 0 violations in 1 h 23 min 39 s at a 43.0 GB peak (8 threads)
+finish-06,working tree of 6e22b1b,finish and GDS,10.5,0,-5.5,,,,133539,pass 3: on the finish extraction as the ECO read it: setup +10.5 ps SS; hold -5.5 ps SS (TNS -18.7) and -1.4 ps FF (TNS -4.4); 120 u_out port registers 85.4 to 90.0 ps after the mean of 579 (mean 476.3 ps) on the five branches that cts-11 predicted at +30.1 to +33.0 ps
+eco-08,working tree of 6e22b1b,ECO on finish-06,-10.5,-30.3,-23.3,,1216,,133539,two starts of make eco: 5 port branches moved one tree level up (predicted -7.8 to -10.0 ps); 11 hold buffers; start 1 stopped with DRT-1231 on scan_enable_0_836_net after 19 min; start 2 routed 26 nets and ended its first pass with 1216 violations block-wide (M1 334 and M2 774 metal spacing) at a 44.0 GB peak; stopped in its second pass; no layout
