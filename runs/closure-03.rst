@@ -213,9 +213,8 @@ violations as eco-06's full global route had left, over the whole block:
    Short                0     24      4      8      0      4      0     10
    [INFO DRT-0267] cpu time = 02:28:56, elapsed time = 00:19:43, memory = 42076.88 (MB), peak = 44012.49 (MB)
 
-So the incremental global route was not what set the router to work on the whole block: the
-first pass found M1 and M2 spacing violations far from the 26 nets, as in eco-06, whose M1
-violations lie where no signal wire runs (the layout has no M1 wire). Their cause has not been
-found; the report of the stopped start was not written. With eco-06's second start in mind
+So the full global route was not what set the router to work on the whole block: with guides on
+26 nets only, the first pass found M1 and M2 spacing violations over the whole block, as eco-06's
+had. Their cause has not been found; the router's report of the stopped start was not written. With eco-06's second start in mind
 (1,136 violations after its second pass), start 2 was stopped in its second pass, and the
 finished layout before the ECO went to sign-off (signoff-07).
