@@ -110,6 +110,14 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # tree stage's limit of 50 by the end of routing (scripts/clock_probe.tcl),
 # so the limit leaves room for both.
 export CTS_PORT_SKEW_LIMIT = 25
+# Lateness of a new port branch against its prediction, in ps, for the tree
+# stage and the ECO (clock_eco.tcl): on closure pass 3 the five branches that
+# the tree stage hung at +30.1 to +33.0 ps read 85.2 ps at SS in sign-off
+# (signoff-07), and the ECO's predictions on the extraction ran 30 ps early
+# (eco-08). With 30, each of those branches would have gone one level up,
+# where pass 2 hung the same registers at -22.2 to -28.1 ps (cts-09) and
+# sign-off passed them (signoff-06).
+export PORT_BRANCH_LATENESS = 30
 # Hold uncertainty at the memories' clock pins before routing, in ps: the
 # SDC's 10 and 35 more, so that with the 15 ps margin the memories' data
 # pins keep 50 ps on estimates, against a fall of up to 41 ps to the

@@ -218,3 +218,53 @@ So the full global route was not what set the router to work on the whole block:
 had. Their cause has not been found; the router's report of the stopped start was not written. With eco-06's second start in mind
 (1,136 violations after its second pass), start 2 was stopped in its second pass, and the
 finished layout before the ECO went to sign-off (signoff-07).
+
+Sign-off of the finished layout before the ECO (signoff-07)
+-----------------------------------------------------------
+
+``signoff run signoff/kilkee_zenc.toml -D layout=base -j 8 --out build/signoff/finish06`` on
+finish-06 (30 min 42 s), with signoff/pending as pass 2 left it. The project's own checks ran
+beside it on the same layout, as ``make signoff`` runs them, and passed: the approved list and
+SLVT share (9,063 of 133,539 logic cells, 6.8%, no SLVT cell on any of 2,267 clock nets), the
+floorplan targets (100 of 100 items; the ``seq_buf1`` pin item passes here with 133 cells west and
+145 east), the scan shift (5,600 bits through all 17 chains) and the four-state reset check.
+
+.. code-block:: text
+
+   FAIL  slack        69 of 70 items passed, 936 s
+           fail pending/hold/*/FF: nothing fails under the pending row kilkee_zenc:slack:hold/*/FF: remove the row
+   FAIL  clocks       21 of 25 items passed, 1685 s
+           fail pending/slew/*/TT: nothing fails under the pending row kilkee_zenc:clocks:slew/*/TT: remove the row
+           fail port_skew/func/SS/clk: 0.085196 ns (at most 0.0625), u_out.out_data[29]$_DFFE_PP_/CLK at 0.53, mean 0.4448; 120 of 579 port registers over
+           fail port_skew/func/TT/clk: 0.071628 ns (at most 0.0625), ...; 120 of 579 port registers over
+           fail port_skew/func/FF/clk: 0.063605 ns (at most 0.0625), ...; 31 of 579 port registers over
+   OPEN  record       19 of 20 items passed, 0 s
+           fail wire_length_um: 7.4235e+05, recorded as 7.24e+05 (within 1.45e+04)
+   SIGNOFF FAIL kilkee_zenc (not signed off): 26 passed; failed: slack, clocks; open: record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Two of pass 2's three misses are fixed at their cause, with no ECO:
+
+- hold passes in every mode at every corner, worst +3.2 ps at FF (+10.9 ps at SS). The ECO's own
+  timer, which reads the flow's constraints with the scan enable free, had read -5.5 ps at SS and
+  -1.4 ps at FF on the same extraction (eco-08); sign-off holds the scan enable by case analysis in
+  each mode;
+- clock slew at TT passes, at most 48.6 ps against 60 (pass 2: 82.8 ps on the long leaf).
+
+Chain 10's gated tail is gone from the port-skew list, but the 120 ``u_out`` registers of the tree
+stage's five new branches (finish-06 above) are up to 85.2 ps late at SS. Setup passes at +10.5 ps
+(SS), IR drop is 1.75% at 80.1 mW, and routing, drc (0 markers beyond a stock block's), lvs, rtl
+(7 of 7 items), gatesim, crossings and mutants pass. The two rows with nothing left under them have
+left signoff/pending; the port-skew and record rows carry this run's figures.
+
+Fix taken into the next pass
+----------------------------
+
+The port-register step predicts a new branch's arrival from the tap net's arrival and the old
+leaf's delay after its buffer, and counts no wire from the tap to the new buffer at the registers'
+centre. On cts-11 it chose, for each of the five ``u_out`` leaves, the leaf's own input net at
++30.1 to +33.0 ps over the net one level up at -33.8 to -36.7 ps; pass 2 (cts-09) had made the
+other choice for the same registers (-22.2 to -28.1 ps against +37.9 to +43.9) and sign-off passed
+them. ``balance_port_clocks`` now judges every tap by its prediction plus ``PORT_BRANCH_LATENESS``
+(30 ps, in the tree stage and in the ECO), so that a tap predicted a little late loses to one
+predicted early. The pass that takes it (from the clock tree on) was started at the end of this
+record's session and is not recorded here.

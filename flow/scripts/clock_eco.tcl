@@ -103,7 +103,16 @@ proc port_registers { ports } {
 # the parasitics loaded (the extraction in the ECO) before anything changes,
 # and no net is estimated again here: an estimate of the whole block would
 # replace the extraction that the repair after this must see.
-proc balance_port_clocks { clock_name ports limit depth } {
+#
+# A new branch comes out later than predicted, since the prediction counts no
+# wire from the tap to the new buffer: on closure pass 3 five branches of 24
+# registers each, hung from the leaf net that fed them at a predicted +30.1
+# to +33.0 ps, read 85.2 ps after the mean at SS in sign-off (signoff-07), and
+# on the extraction the ECO predicted +56.5 to +58.7 ps for registers that
+# read +85.4 to +90.0. Each tap is therefore judged by its prediction plus
+# lateness (ps), and a tap one level further up, predicted early, wins over
+# one predicted a little late.
+proc balance_port_clocks { clock_name ports limit depth {lateness 0} } {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 
@@ -205,8 +214,9 @@ proc balance_port_clocks { clock_name ports limit depth } {
       set source_inst [$source getInst]
       set source_pin [get_pins -of_objects [get_cells [$source_inst getName]] \
         -filter "name==[[$source getMTerm] getName]"]
-      set offset [expr { [get_property $source_pin arrival_max_rise] + $after_leaf - $mean }]
-      puts [format "port_clock: %s from %s predicts %+.1f ps" $leaf [$net getName] $offset]
+      set offset [expr { [get_property $source_pin arrival_max_rise] + $after_leaf - $mean + $lateness }]
+      puts [format "port_clock: %s from %s predicts %+.1f ps with %.1f ps of lateness" $leaf [$net getName] \
+        $offset $lateness]
       if { $best eq "" || abs($offset) < abs($best_offset) } {
         set best $net
         set best_offset $offset

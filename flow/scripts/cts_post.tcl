@@ -323,7 +323,7 @@ estimate_parasitics -placement
 # detailed route of the whole block (eco-02), so it is mended here.
 source $::env(FLOW_SCRIPT_DIR)/clock_eco.tcl
 balance_port_clocks clk [get_ports {lit_* seq_* mf_* out_* scan_in* scan_out*}] \
-  $::env(CTS_PORT_SKEW_LIMIT) 4
+  $::env(CTS_PORT_SKEW_LIMIT) 4 $::env(PORT_BRANCH_LATENESS)
 estimate_parasitics -placement
 
 # Hold margin at the memories' data pins

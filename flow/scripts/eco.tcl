@@ -54,7 +54,7 @@ clock_network_lvt apb_pclk
 
 # Give late port registers a branch of their own
 balance_port_clocks clk [get_ports {lit_* seq_* mf_* out_* scan_in* scan_out*}] \
-  $::env(ECO_PORT_SKEW_LIMIT) 4
+  $::env(ECO_PORT_SKEW_LIMIT) 4 $::env(PORT_BRANCH_LATENESS)
 eco_slack balanced
 
 # Repair slew, load and hold on the extraction

@@ -15,34 +15,29 @@ layout of the same run.
 
 ## Status
 
-**Closure pass 2 is not signed off; release 1.0 below stays the layout of record.** Synthesis
-now keeps every flip-flop and each state machine's encoding (`flow/scripts/synth.tcl` and
-`-nofsm` in `flow/config.mk`), and the 16 register bits that it still replaces by a constant are
-listed under `[[retimed]]` in `signoff/kilkee_zenc.toml`. Pass 2 was rebuilt from an empty build
-folder on another machine (synth-07 to finish-05, `runs/closure-02.rst`) with every figure of
-pass 2 again, and routed with no violation in 1 h 23 min (route-07). A whole `signoff run` of its
-finished layout before the ECO (signoff-06) passed every check but three:
+**Closure pass 3 is not signed off; release 1.0 below stays the layout of record.** Pass 3
+(`runs/closure-03.rst`) routed with no violation in 1 h 24 min (route-08), and a whole
+`signoff run` of its finished layout before the ECO (signoff-07, commit ed6f786's flow) passed
+every check but two, with the project's own checks passing beside it:
 
-- `slack`: hold at FF misses by 1.9 ps on four scan-shift endpoints (TNS -5.1 ps), in every mode.
-- `clocks`: chain 10's tail register, behind a lane's half-word clock gate, is clocked 73.3 ps
-  after the mean of the 581 port registers (limit 62.5), since it drives `scan_out[10]`; and five
-  register clock pins of a 72 um leaf net of `u_out`'s gated descriptor clock see 82.8 ps of slew
-  at TT (limit 60).
-- `record`: `runs/signoff.csv` holds release 1.0's figures, and this layout has 744,060 um of
+- `clocks`: 120 port registers of `u_out` (`out_data`, `out_bytes`) are clocked up to 85.2 ps
+  after the mean of the 579 port registers at SS (limit 62.5). The clock-tree stage had hung them
+  on five new branches at a predicted +30.1 to +33.0 ps; its prediction counts no wire from the
+  tap to the new buffer.
+- `record`: `runs/signoff.csv` holds release 1.0's figures, and this layout has 742,349 um of
   wire against 724,000; a closing run with `--record` writes its own.
 
-The `rtl` check passes on that finished layout (7 of 7 items), as on the clock-tree database
-(rtl-05), so its `tool:` row has left `signoff/pending`. The ECO, which should have mended the hold
-misses, could not route on this layout (eco-06): the router, run on the whole block in the ECO's
-session, stopped twice on a pin of a net that the ECO had not touched (DRT-1231), each start
-after about 40 minutes, and the third start was stopped. A probe of the port registers' clock
-arrivals (`scripts/clock_probe.tcl`, clockprobe-01) showed the flow's estimates 13 to 25 ps kind
-to the late registers, so this commit ends each scan chain on an ungated flop and lowers the
-clock-tree stage's port-register limit from 50 to 25 ps (`flow/scripts/scan_stitch.tcl`,
-`flow/config.mk`); a trial run took those changes through placement and the clock tree
-(place-17, cts-10). The clock-slew leaf, the hold margin of the shift paths and the ECO's routing
-are not yet changed. This commit therefore builds pass 2's netlist with pass 3's scan chains and clock-tree
-balancing; tag `v1.0` builds release 1.0's.
+Pass 2's other misses are fixed at their cause without an ECO: hold passes in every mode at every
+corner (worst +3.2 ps at FF), and clock slew at TT is at most 48.6 ps, since the tree stage now
+moves the driver of a clock net with a flop more than 55 um away to the middle of its loads
+(slewprobe-01); scan chains end on an ungated flop, so chain 10's gated tail is gone. Setup passes
+at +10.5 ps. The ECO still cannot route: with an incremental global route in place of a full one
+(eco-07, eco-08), its router again found about 1,200 M1 and M2 spacing violations over the whole
+block in its first pass, and it was stopped; its own timer also reads hold misses (-5.5 ps at SS)
+that sign-off, which holds the scan enable by case analysis, does not. This commit adds
+`PORT_BRANCH_LATENESS` (30 ps) to the port-register step, so that a tap predicted a little late
+loses to one predicted early, as pass 2 chose for the same registers; the pass that takes it has
+not been recorded. Tag `v1.0` builds release 1.0.
 
 **Release 1.0 is not signed off: one check stays open there as a fault of the sign-off command.** Release 1.0, tagged
 `v1.0`, is the final layout of run signoff-05: `make signoff SIGNOFF_FLAGS=--record` in a checkout of commit
@@ -122,7 +117,7 @@ never committed.
 | `make eco` | the ECO on the finished layout's extraction: slew, load and hold repair, LVT clock cells as a guard and port-register clock branches, rerouted where it changes a net; then the setup ECO, which swaps cells on paths under 5 ps of setup for their faster twins of the same footprint without moving a cell or a wire; written as a layout of its own (`base_eco`) |
 | `make views` | the hand-off views of the final layout under `build/views`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and each mode's SDC |
 | `make rtl_replay` | the RTL and the synthesized netlist in lock step over the bench's runs |
-| `make signoff` | everything from a clean checkout to GDS and the ECO (run again, at most twice, while it names nets that it must route again), then the project's own checks on the routed database and `signoff run` in every mode (`SIGNOFF_FLAGS=--record` records the closing run's figures in `runs/signoff.csv`); the project's own checks run beside the sign-off command; it runs outside CI, and took 7 h 31 min from a clean clone at a 42.3 GB peak (release-01), and 1 h 21 min with the stages before the ECO kept (signoff-04); on a later machine the stages through the finished layout took 2 h 23 min (synth-07 to finish-05) |
+| `make signoff` | everything from a clean checkout to GDS and the ECO (run again, at most twice, while it names nets that it must route again), then the project's own checks on the routed database and `signoff run` in every mode (`SIGNOFF_FLAGS=--record` records the closing run's figures in `runs/signoff.csv`); the project's own checks run beside the sign-off command; it runs outside CI, and took 7 h 31 min from a clean clone at a 42.3 GB peak (release-01), and 1 h 21 min with the stages before the ECO kept (signoff-04); on a later machine the stages through the finished layout took 2 h 23 min (synth-07 to finish-05); on closure pass 3 the ECO's router did not converge (eco-08), so the finished layout was signed off with `signoff run -D layout=base` (signoff-07) |
 
 ## Own checks
 
