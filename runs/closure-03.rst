@@ -256,6 +256,33 @@ stage's five new branches (finish-06 above) are up to 85.2 ps late at SS. Setup 
 (7 of 7 items), gatesim, crossings and mutants pass. The two rows with nothing left under them have
 left signoff/pending; the port-skew and record rows carry this run's figures.
 
+Probes of the finished layout (clockprobe-02, slewprobe-02)
+----------------------------------------------------------
+
+``scripts/clock_probe.tcl`` on finish-06 at SS, with sign-off's extraction
+(``build/signoff/finish06/parasitics/SS.spef``):
+
+.. code-block:: text
+
+   clock_probe: 583 port registers; mean arrival 475.4 ps extracted, 531.0 ps estimated
+   clock_probe: 120 registers more than 62.5 ps after the extracted mean
+   clock_probe: u_out.out_data[29]$_DFFE_PP_                                   +91.0   +75.9
+   clock_probe: u_out.out_data[116]$_DFFE_PP_                                  +90.9   +77.3
+   clock_probe: extracted minus estimated offset: least -12.0, median -3.2, most +27.3 ps
+
+So the 120 registers read +75.9 to +77.3 ps on the placement estimates of the finished layout
+itself, against the +30.1 to +33.0 ps that the tree stage predicted for their branches: most of the
+miss is in the prediction, not in the step from estimates to extraction (+15 ps here). The
+finished layout's netlist shows why: each of the five branches is driven by a ``BUFx4``, the
+step's fixed master, where the leaf buffers that the prediction stands in for are ``BUFx8``.
+
+``scripts/clock_slew_probe.tcl`` on finish-06 at TT with sign-off's TT extraction: the moved leaf,
+``clknet_4_12__leaf_u_out.descriptor_clk``, reads 37.0 ps with its furthest flop 37.2 um from the
+driver (pass 2: 82.8 ps, 73.8 um); the highest of the 2,267 clock nets is ``clknet_memory_6`` at
+52.4 ps. Both probes now read their Liberty through one procedure
+(``scripts/corner_libraries.tcl``); the slew probe was seen to stop on ``PROBE_CORNER=XX`` again
+after the change.
+
 Fix taken into the next pass
 ----------------------------
 
@@ -264,7 +291,10 @@ leaf's delay after its buffer, and counts no wire from the tap to the new buffer
 centre. On cts-11 it chose, for each of the five ``u_out`` leaves, the leaf's own input net at
 +30.1 to +33.0 ps over the net one level up at -33.8 to -36.7 ps; pass 2 (cts-09) had made the
 other choice for the same registers (-22.2 to -28.1 ps against +37.9 to +43.9) and sign-off passed
-them. ``balance_port_clocks`` now judges every tap by its prediction plus ``PORT_BRANCH_LATENESS``
-(30 ps, in the tree stage and in the ECO), so that a tap predicted a little late loses to one
-predicted early. The pass that takes it (from the clock tree on) was started at the end of this
-record's session and is not recorded here.
+them. Two changes follow, in ``balance_port_clocks`` (the tree stage and the ECO both call it): the new
+branch buffer takes the leaf buffer's own master in place of a fixed ``BUFx4``, so that the
+prediction's premise holds (clockprobe-02); and every tap is judged by its prediction plus
+``PORT_BRANCH_LATENESS`` (30 ps), for the wire from the tap to the new buffer that the prediction
+does not count, so that a tap predicted a little late loses to one predicted early. The pass that
+takes them (from the clock tree on) was started at the end of this record's session and is not
+recorded here.

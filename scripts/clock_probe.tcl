@@ -18,15 +18,8 @@ foreach name {PROBE_DB PROBE_SPEF FLOW_HOME} {
   }
 }
 set platform $::env(FLOW_HOME)/platforms/asap7
-foreach library [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_SS_nldm_*.lib*]] {
-  if { [regexp {SRAM|FAKE|250407} [file tail $library]] } {
-    continue
-  }
-  read_liberty $library
-}
-foreach macro {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64} {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
+source [file dirname [info script]]/corner_libraries.tcl
+read_corner_libraries $::env(FLOW_HOME) SS
 read_db $::env(PROBE_DB)
 set ::clock_tree_built 1
 read_sdc [file dirname [info script]]/../flow/constraints/kilkee_zenc_func.sdc

@@ -25,19 +25,8 @@ foreach name {PROBE_DB PROBE_SPEF} {
   }
 }
 set platform $::env(FLOW_HOME)/platforms/asap7
-set libraries [lsort [glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_*_$::env(PROBE_CORNER)_nldm_*.lib*]]
-if { [llength $libraries] == 0 } {
-  error "clock_slew_probe: no library for corner $::env(PROBE_CORNER)"
-}
-foreach library $libraries {
-  if { [regexp {SRAM|FAKE|250407} [file tail $library]] } {
-    continue
-  }
-  read_liberty $library
-}
-foreach macro {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64} {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
+source [file dirname [info script]]/corner_libraries.tcl
+read_corner_libraries $::env(FLOW_HOME) $::env(PROBE_CORNER)
 read_db $::env(PROBE_DB)
 set ::clock_tree_built 1
 read_sdc [file dirname [info script]]/../flow/constraints/kilkee_zenc_func.sdc

@@ -24,15 +24,8 @@ foreach name {PROBE_DB PROBE_SDC PROBE_SPEF} {
   }
 }
 set platform $::env(FLOW_HOME)/platforms/asap7
-foreach library [lsort [glob $platform/lib/NLDM/asap7sc7p5t_*_FF_nldm_*.lib*]] {
-  if { [regexp {SRAM|FAKE|250407} [file tail $library]] } {
-    continue
-  }
-  read_liberty $library
-}
-foreach macro {fakeram_256x128 fakeram7_256x32 fakeregfile_64x64} {
-  read_liberty $platform/lib/NLDM/$macro.lib
-}
+source [file dirname [info script]]/corner_libraries.tcl
+read_corner_libraries $::env(FLOW_HOME) FF
 read_db $::env(PROBE_DB)
 set ::clock_tree_built 1
 read_sdc $::env(PROBE_SDC)

@@ -105,16 +105,16 @@ proc port_registers { ports } {
 # replace the extraction that the repair after this must see.
 #
 # A new branch comes out later than predicted, since the prediction counts no
-# wire from the tap to the new buffer: on closure pass 3 five branches of 24
-# registers each, hung from the leaf net that fed them at a predicted +30.1
-# to +33.0 ps, read 85.2 ps after the mean at SS in sign-off (signoff-07), and
-# on the extraction the ECO predicted +56.5 to +58.7 ps for registers that
-# read +85.4 to +90.0. Each tap is therefore judged by its prediction plus
-# lateness (ps), and a tap one level further up, predicted early, wins over
-# one predicted a little late.
+# wire from the tap to the new buffer (and, up to closure pass 3, since the
+# new buffer was a BUFx4 where the leaf's was larger): on closure pass 3 five
+# branches of 24 registers each, hung from the leaf net that fed them at a
+# predicted +30.1 to +33.0 ps, read 85.2 ps after the mean at SS in sign-off
+# (signoff-07), and on the extraction the ECO predicted +56.5 to +58.7 ps
+# for registers that read +85.4 to +90.0. Each tap is therefore judged by its
+# prediction plus lateness (ps), and a tap one level further up, predicted
+# early, wins over one predicted a little late.
 proc balance_port_clocks { clock_name ports limit depth {lateness 0} } {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
 
   # Collect the registers on paths from and to the ports
   set registers [port_registers $ports]
@@ -240,7 +240,13 @@ proc balance_port_clocks { clock_name ports limit depth {lateness 0} } {
       incr sum_y $y
     }
     set count [llength $iterms]
-    set buffer [odb::dbInst_create $block $master clkbuf_port_$index]
+    # The new buffer is the leaf buffer's own master, since the prediction
+    # takes the leaf's delay after its buffer input. On closure pass 3 the
+    # step put a BUFx4 where the leaves were BUFx8, and the 24-register
+    # branches of u_out read +75.9 to +77.3 ps even on the placement
+    # estimates of the finished layout (clockprobe-02), against +30.1 to
+    # +33.0 ps predicted (cts-11).
+    set buffer [odb::dbInst_create $block [$leaf_driver getMaster] clkbuf_port_$index]
     $buffer setLocation [expr { $sum_x / $count }] [expr { $sum_y / $count }]
     $buffer setPlacementStatus PLACED
     set branch [odb::dbNet_create $block clknet_port_$index]

@@ -34,10 +34,11 @@ moves the driver of a clock net with a flop more than 55 um away to the middle o
 at +10.5 ps. The ECO still cannot route: with an incremental global route in place of a full one
 (eco-07, eco-08), its router again found about 1,200 M1 and M2 spacing violations over the whole
 block in its first pass, and it was stopped; its own timer also reads hold misses (-5.5 ps at SS)
-that sign-off, which holds the scan enable by case analysis, does not. This commit adds
-`PORT_BRANCH_LATENESS` (30 ps) to the port-register step, so that a tap predicted a little late
-loses to one predicted early, as pass 2 chose for the same registers; the pass that takes it has
-not been recorded. Tag `v1.0` builds release 1.0.
+that sign-off, which holds the scan enable by case analysis, does not. A probe of the finished layout (clockprobe-02) read those registers at +76 ps even on its
+own placement estimates: the step had driven each branch with a `BUFx4` where the leaves it stands
+in for are `BUFx8`. This commit gives a new branch the leaf buffer's master, and judges each tap
+with 30 ps of lateness (`PORT_BRANCH_LATENESS`) for the tap-to-buffer wire that the prediction does
+not count; the pass that takes both has not been recorded. Tag `v1.0` builds release 1.0.
 
 **Release 1.0 is not signed off: one check stays open there as a fault of the sign-off command.** Release 1.0, tagged
 `v1.0`, is the final layout of run signoff-05: `make signoff SIGNOFF_FLAGS=--record` in a checkout of commit
