@@ -297,4 +297,17 @@ prediction's premise holds (clockprobe-02); and every tap is judged by its predi
 ``PORT_BRANCH_LATENESS`` (30 ps), for the wire from the tap to the new buffer that the prediction
 does not count, so that a tap predicted a little late loses to one predicted early. The pass that
 takes them (from the clock tree on) was started at the end of this record's session and is not
-recorded here.
+recorded here beyond its clock tree:
+
+.. code-block:: text
+
+   port_clock: clk mean arrival 528.9 ps over 579 port registers
+   port_clock: 24 registers of clknet_leaf_45_clk_regs on clkbuf_port_7 from clknet_3_7_0_clk_regs, predicted -3.8 ps from the mean
+   port_clock: 12 registers of clknet_leaf_50_clk_regs on clkbuf_port_12 from clknet_3_7_0_clk_regs, predicted -0.8 ps from the mean
+   port_clock: clk gave 14 branches
+   [INFO RSZ-0032] Inserted 19263 hold buffers.
+
+In cts-12 all 14 branches hang one tree level above their leaf, at predicted -11.0 to -0.8 ps
+with the 30 ps of lateness, each on its leaf's own master. Hold before global route reads -25.6 ps
+at SS and -72.2 ps at FF (TNS -5,712.9 ps; cts-11: -43.4 ps), which the global route's repair has
+still to take up; setup is met.
