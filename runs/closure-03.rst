@@ -311,3 +311,8 @@ In cts-12 all 14 branches hang one tree level above their leaf, at predicted -11
 with the 30 ps of lateness, each on its leaf's own master. Hold before global route reads -25.6 ps
 at SS and -72.2 ps at FF (TNS -5,712.9 ps; cts-11: -43.4 ps), which the global route's repair has
 still to take up; setup is met.
+
+Global route then took it up (grt-11): 21.92% usage without overflow, 118 repair buffers and 2,868
+hold buffers (grt-10: 2,217), setup met at SS and FF, hold +25.5 ps at SS and +13.6 ps at FF on
+estimates, in 33 min 42 s at 4.1 GB. Detailed routing of pass 4 started at 05:09 on this machine;
+its result is not in this record.

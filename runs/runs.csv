@@ -97,3 +97,4 @@ signoff-07,working tree of ed6f786,sign-off of finish-06 before the ECO,10.5,0,3
 clockprobe-02,working tree of ce0c98b,port-register clock arrivals on finish-06,,,,,,,,scripts/clock_probe.tcl at SS: 583 port registers; mean 475.4 ps extracted against 531.0 ps on placement estimates; 120 registers past 62.5 ps (u_out out_data and out_bytes at up to +91.0 extracted and +75.9 to +77.3 estimated against +30.1 to +33.0 predicted by cts-11); extracted minus estimated offset -12.0 to +27.3 ps (median -3.2); the five branches are BUFx4 where the leaves are BUFx8
 slewprobe-02,working tree of ce0c98b,clock slew on finish-06's extraction,,,,,,,,scripts/clock_slew_probe.tcl at TT: the moved leaf clknet_4_12__leaf_u_out.descriptor_clk 37.0 ps with its furthest flop 37.2 um from the driver (pass 2 82.8 ps at 73.8 um); highest of 2267 clock nets clknet_memory_6 at 52.4 ps
 cts-12,working tree of 17b7888,clock tree and repair,0.0,0,-72.2,,,18884,131088,pass 4 from the clock tree: port branches on the leaf's own master and judged with 30 ps of lateness; all 14 branches one level above their leaf at predicted -11.0 to -0.8 ps; 19263 hold buffers; hold before global route -25.6 SS and -72.2 FF (TNS -5713); 11 min 32 s at 2.8 GB
+grt-11,working tree of 17b7888,global route and repair,0.0,0,13.6,0,,19113,134118,pass 4: 21.92% usage without overflow; 118 repair buffers and 2868 hold buffers; setup met at SS and FF; hold +25.5 SS and +13.6 FF on estimates; 33 min 42 s at 4.1 GB; detailed route started and not recorded
