@@ -38,7 +38,7 @@ that sign-off, which holds the scan enable by case analysis, does not. A probe o
 own placement estimates: the step had driven each branch with a `BUFx4` where the leaves it stands
 in for are `BUFx8`. This commit gives a new branch the leaf buffer's master, and judges each tap
 with 30 ps of lateness (`PORT_BRANCH_LATENESS`) for the tap-to-buffer wire that the prediction does
-not count; the pass that takes both has not been recorded. Tag `v1.0` builds release 1.0.
+not count. Pass 4 took both through the clock tree and global route (cts-12: every branch one level above its leaf; grt-11: no overflow, setup met, hold +13.6 ps at FF on estimates); its detailed route and sign-off are not recorded. Tag `v1.0` builds release 1.0.
 
 **Release 1.0 is not signed off: one check stays open there as a fault of the sign-off command.** Release 1.0, tagged
 `v1.0`, is the final layout of run signoff-05: `make signoff SIGNOFF_FLAGS=--record` in a checkout of commit
