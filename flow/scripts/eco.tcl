@@ -11,13 +11,48 @@ set block [ord::get_db_block]
 # goes.
 memory_hold_uncertainty
 
-# Report the worst slack at each corner
-proc eco_slack { label } {
-  foreach corner {slow fast} {
-    puts [format "eco: %s %s setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f)" $label $corner \
-      [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
-      [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+# Sign-off's modes as case analysis on the flow's constraints
+# The flow's constraints hold scan_mode at 0 and leave scan_en free, so that
+# the stages before routing repair shift paths too. Sign-off times three
+# modes, each with both held: func (scan_mode 0, scan_en 0), shift (1, 1)
+# and capture (1, 0). With scan_en free the timer also times paths from the
+# scan_en port to the scan flops' SE pins, which no mode of sign-off times:
+# on closure pass 3's finished layout this timer read hold -5.5 ps at SS
+# (finish-06) where sign-off passed hold in every mode at every corner
+# (worst +3.2 ps at FF, signoff-07), and each such repair cost a detailed
+# route of the whole block. The ECO therefore judges and repairs hold in
+# each mode of sign-off in turn, on the flow's clock period and port
+# delays, and puts the flow's case analysis back before it writes its SDC.
+set ::eco_modes {func {0 0} shift {1 1} capture {1 0}}
+proc eco_mode { mode } {
+  set ports [get_ports {scan_mode scan_en}]
+  if { [llength $ports] != 2 } {
+    error "eco_mode: [llength $ports] of the ports scan_mode and scan_en found"
   }
+  if { $mode eq "flow" } {
+    unset_case_analysis [get_ports scan_en]
+    set_case_analysis 0 [get_ports scan_mode]
+    return
+  }
+  if { ![dict exists $::eco_modes $mode] } {
+    error "eco_mode: no mode $mode"
+  }
+  lassign [dict get $::eco_modes $mode] scan_mode scan_en
+  set_case_analysis $scan_mode [get_ports scan_mode]
+  set_case_analysis $scan_en [get_ports scan_en]
+}
+
+# Report the worst slack at each corner, in each mode of sign-off
+proc eco_slack { label } {
+  foreach mode [dict keys $::eco_modes] {
+    eco_mode $mode
+    foreach corner {slow fast} {
+      puts [format "eco: %s %s %s setup %.1f ps (TNS %.1f), hold %.1f ps (TNS %.1f)" $label $mode \
+        $corner [sta::worst_slack -max -corner $corner] [sta::total_negative_slack -max -corner $corner] \
+        [sta::worst_slack -min -corner $corner] [sta::total_negative_slack -min -corner $corner]]
+    }
+  }
+  eco_mode flow
 }
 
 # Take the fill out, so the repair has room
@@ -58,12 +93,19 @@ balance_port_clocks clk [get_ports {lit_* seq_* mf_* out_* scan_in* scan_out*}] 
 eco_slack balanced
 
 # Repair slew, load and hold on the extraction
+# Slew and load are repaired on the flow's constraints, hold in each mode
+# of sign-off (eco_mode above).
 # Setup repair is left to the stages before. On a routed database it stops
 # with RSZ-0074 on a net whose global route misses a pin, or crashes in the
 # router's callback, in this OpenROAD.
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+foreach mode [dict keys $::eco_modes] {
+  eco_mode $mode
+  puts "eco: hold repair in mode $mode"
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+}
+eco_mode flow
 
 # Legalize the new and resized cells, and route their nets globally
 # Every cell that the repair left as it was is locked while the placer
