@@ -149,6 +149,14 @@ export PRE_FINAL_REPORT_TCL = $(FLOW_SCRIPTS)/final_pre.tcl
 # changes costs a detailed route of the whole block (eco-02); the margins are
 # taken before routing.
 export ECO_HOLD_MARGIN = 3
+# Hold buffers, each of which costs a detailed route of the whole block that
+# did not converge on closure pass 3 (eco-08), go only where hold misses this
+# margin after the ECO's swaps for slower twins, which cost no route and
+# take endpoints to ECO_HOLD_MARGIN where they can (eco.tcl). On pass 4's
+# finished layout the ECO's timer read sign-off's worst hold miss at FF as
+# sign-off did (-0.9 ps), and three endpoints that sign-off passed at +3.7
+# to +4.9 ps at -1.3 to -0.1 ps (signoff-08, eco-09).
+export ECO_HOLD_BUFFER_MARGIN = 0
 export ECO_SLEW_MARGIN = 0
 export ECO_PORT_SKEW_LIMIT = 62.5
 # Nets that the ECO's router finds no access point on unless they are routed

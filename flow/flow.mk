@@ -51,6 +51,7 @@ FLOW_ROUTE_INPUTS = $(FLOW_STAMPS)/grt.sha $(FLOW_SDC) $(FLOW_SCRIPT_DIR)/drt_po
 FLOW_FINISH_INPUTS = $(FLOW_STAMPS)/route.sha $(FLOW_SDC) \
   $(addprefix $(FLOW_SCRIPT_DIR)/,final_pre.tcl)
 FLOW_ECO_INPUTS = $(FLOW_STAMPS)/finish.sha $(FLOW_SDC) \
+  $(FLOW_ROOT)/build/celllist/approved.txt \
   $(addprefix $(FLOW_SCRIPT_DIR)/,eco.tcl clock_eco.tcl stage_report.tcl final_pre.tcl)
 FLOW_ECO_SETUP_INPUTS = $(FLOW_STAMPS)/eco.sha $(FLOW_SDC) \
   $(FLOW_ROOT)/build/celllist/approved.txt \
@@ -126,6 +127,10 @@ $(FLOW_STAMPS)/finish.sha: $(FLOW_STAMPS)/route.sha FORCE
 # faster ones of the same footprint, in a session of its own that neither
 # places nor routes, and its layout goes to the final report and the GDS
 # merge.
+# ECO settings: the approved list for its hold swaps, and the floor in ps
+# for the setup slack through a cell swapped for hold
+FLOW_ECO_ARGS = ECO_APPROVED=$(FLOW_ROOT)/build/celllist/approved.txt ECO_HOLD_SWAP_SETUP_FLOOR=10
+
 $(FLOW_STAMPS)/eco.sha: $(FLOW_STAMPS)/finish.sha FORCE
 	@mkdir -p $(FLOW_ECO_RESULTS)
 	@cmp -s $(FLOW_RESULTS)/6_final.odb $(FLOW_ECO_RESULTS)/6_eco_in.odb || \
@@ -133,7 +138,7 @@ $(FLOW_STAMPS)/eco.sha: $(FLOW_STAMPS)/finish.sha FORCE
 	@cp $(FLOW_RESULTS)/6_final.odb $(FLOW_ECO_RESULTS)/6_eco_in.odb
 	@cp $(FLOW_RESULTS)/6_final.sdc $(FLOW_ECO_RESULTS)/6_eco_in.sdc
 	@cp $(FLOW_RESULTS)/6_final.spef $(FLOW_ECO_RESULTS)/6_eco_in.spef
-	$(call flow_stage,eco,$(FLOW_ECO_INPUTS),$(FLOW_ECO_RESULTS)/6_eco_out.odb,run,DONT_USE_CELLS="$(FLOW_DONT_USE)" FLOW_VARIANT=$(FLOW_RUN)_eco RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco,End)
+	$(call flow_stage,eco,$(FLOW_ECO_INPUTS),$(FLOW_ECO_RESULTS)/6_eco_out.odb,run,DONT_USE_CELLS="$(FLOW_DONT_USE)" FLOW_VARIANT=$(FLOW_RUN)_eco RUN_SCRIPT=$(FLOW_SCRIPT_DIR)/eco.tcl RUN_LOG_NAME_STEM=6_eco $(FLOW_ECO_ARGS),End)
 	@grep "^eco:" $(FLOW_WORK)/logs/asap7/kilkee_zenc/$(FLOW_RUN)_eco/6_eco.log
 
 # Setup ECO settings (ps): endpoints under the margin are mended; hold through

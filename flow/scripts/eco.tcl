@@ -100,10 +100,195 @@ eco_slack balanced
 # router's callback, in this OpenROAD.
 set_dont_use $::env(DONT_USE_CELLS)
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+
+# Hold by threshold-voltage swaps first
+# A hold miss of a few ps on a routed layout is often mended by swapping a
+# cell on the path for its slower twin (SLVT to LVT, LVT to RVT), which the
+# kit draws with the same outline and pin shapes, so that no cell moves and
+# no wire changes: on pass 4's finished layout sign-off's only hold misses
+# were 0.9 ps and 0.1 ps at FF (signoff-08), on a scan path from an LVT
+# flop through one RVT hold buffer, and a hold buffer there costs a detailed
+# route of the whole block. The candidates are the path's combinational
+# cells off the clock networks and its launching register. A swap stays
+# only if the endpoint's hold slack gains, the worst hold slack in the mode
+# is no worse, the worst setup slack is no worse, and the setup slack
+# through the cell stays at or above ECO_HOLD_SWAP_SETUP_FLOOR (or at what
+# it was, if that was lower); otherwise it is undone. The swaps are listed
+# in 6_eco_hold_swaps.txt, which the setup ECO applies again to the layout
+# that it writes (eco_setup.tcl), since a layout whose only change is swaps
+# goes through this stage unchanged. What the swaps leave goes to the
+# buffer repair below.
+set ::db [ord::get_db]
+set ::approved [dict create]
+set channel [open $::env(ECO_APPROVED)]
+foreach line [split [read $channel] "\n"] {
+  set line [string trim $line]
+  if { $line ne "" && ![string match "#*" $line] } {
+    dict set ::approved [lindex $line 0] 1
+  }
+}
+close $channel
+if { [dict size $::approved] == 0 } {
+  error "eco: no approved cell read from $::env(ECO_APPROVED)"
+}
+set clock_nets [dict create]
+foreach port {clk apb_pclk} {
+  foreach net [clock_network_nets $port] {
+    dict set clock_nets [$net getName] 1
+  }
+}
+foreach net [$block getNets] {
+  if { [$net getSigType] eq "CLOCK" } {
+    dict set clock_nets [$net getName] 1
+  }
+}
+
+# The slower twin of a master, or "" if there is none to take
+proc eco_hold_twin { name } {
+  if { [regexp {^(.*_ASAP7_75t_)(SL|L)$} $name -> stem flavour] == 0 } {
+    return ""
+  }
+  set twin $stem[dict get {SL L L R} $flavour]
+  if { ![dict exists $::approved $twin] || [$::db findMaster $twin] eq "NULL" } {
+    return ""
+  }
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if { [string match $pattern $twin] } {
+      return ""
+    }
+  }
+  return $twin
+}
+
+# The worst setup slack through an instance, from its output pins
+proc eco_hold_setup_through { inst } {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if { ![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" } {
+      continue
+    }
+    set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] slack_max]
+    if { $slack < $worst } {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+# The hold slack of an endpoint's worst path
+proc eco_hold_endpoint_slack { endpoint } {
+  set path [lindex [find_timing_paths -to $endpoint -path_delay min] 0]
+  if { $path eq "" } {
+    error "eco: no hold path to [get_full_name $endpoint]"
+  }
+  return [get_property $path slack]
+}
+
+set hold_swaps {}
+set hold_floor $::env(ECO_HOLD_SWAP_SETUP_FLOOR)
+foreach mode [dict keys $::eco_modes] {
+  eco_mode $mode
+  set ends [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 \
+    -slack_max $::env(ECO_HOLD_MARGIN) -sort_by_slack]
+  puts "eco: hold swaps in mode $mode, [llength $ends] endpoints under $::env(ECO_HOLD_MARGIN) ps"
+  set endpoints {}
+  foreach end $ends {
+    lappend endpoints [get_property $end endpoint]
+  }
+  foreach endpoint $endpoints {
+    set path [lindex [find_timing_paths -to $endpoint -path_delay min] 0]
+    if { $path eq "" || [get_property $path slack] >= $::env(ECO_HOLD_MARGIN) } {
+      continue
+    }
+    # The path's cells: its combinational cells off the clock networks, and
+    # its launching register
+    set candidates {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if { [get_property $pin direction] ne "output" || [catch { get_cells -of_objects $pin } cell] || $cell eq "" } {
+        continue
+      }
+      # The database escapes the brackets in a name that the timer gives
+      # plainly, so the instance is found through the timer's object
+      set inst [sta::sta_to_db_inst $cell]
+      if { $inst eq "NULL" || [[$inst getMaster] isBlock] } {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if { [regexp {^(DFF|SDF)} $master] } {
+        if { [get_full_name [get_cells -of_objects [get_property $path startpoint]]] eq [get_full_name $cell] } {
+          lappend candidates $inst
+        }
+        continue
+      }
+      if { [regexp {^(DHL|DLL|ICG|ASYNC|TAPCELL|FILLER|DECAP)} $master] } {
+        continue
+      }
+      set on_clock 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net ne "NULL" && [dict exists $clock_nets [$net getName]] } {
+          set on_clock 1
+        }
+      }
+      if { !$on_clock } {
+        lappend candidates $inst
+      }
+    }
+    foreach inst $candidates {
+      set name [$inst getName]
+      set master [[$inst getMaster] getName]
+      set twin [eco_hold_twin $master]
+      if { $twin eq "" } {
+        continue
+      }
+      set slack_before [eco_hold_endpoint_slack $endpoint]
+      set worst_hold_before [sta::worst_slack -min]
+      set worst_setup_before [sta::worst_slack -max]
+      set through_before [eco_hold_setup_through $inst]
+      $inst swapMaster [$::db findMaster $twin]
+      set slack_after [eco_hold_endpoint_slack $endpoint]
+      set worst_hold_after [sta::worst_slack -min]
+      set worst_setup_after [sta::worst_slack -max]
+      set through_after [eco_hold_setup_through $inst]
+      set floor [expr { min($hold_floor, $through_before) }]
+      if { $slack_after > $slack_before + 0.1 && $worst_hold_after >= $worst_hold_before - 0.01
+           && $worst_setup_after >= $worst_setup_before - 0.01 && $through_after >= $floor } {
+        lappend hold_swaps [list $name $master $twin [get_full_name $endpoint] $mode \
+          [format %.1f $slack_before] [format %.1f $slack_after] [format %.1f $through_before] [format %.1f $through_after]]
+        puts [format "eco: hold swap %s %s to %s, %s (%s) hold %.1f to %.1f ps, setup through it %.1f to %.1f ps" \
+          $name $master $twin [get_full_name $endpoint] $mode $slack_before $slack_after $through_before $through_after]
+        if { $slack_after >= $::env(ECO_HOLD_MARGIN) } {
+          break
+        }
+      } else {
+        $inst swapMaster [$::db findMaster $master]
+      }
+    }
+  }
+}
+eco_mode flow
+set channel [open $::env(RESULTS_DIR)/6_eco_hold_swaps.txt w]
+puts $channel "# instance master twin endpoint mode hold_before hold_after setup_through_before setup_through_after (ps)"
+# One Tcl list a line, so that a name with escaped brackets reads back as it was
+foreach swap $hold_swaps {
+  puts $channel $swap
+}
+close $channel
+puts "eco: [llength $hold_swaps] cells swapped for hold (list in $::env(RESULTS_DIR)/6_eco_hold_swaps.txt)"
+set swapped [dict create]
+foreach swap $hold_swaps {
+  dict set swapped [lindex $swap 0] [lindex $swap 2]
+}
+eco_slack swapped
+
+# Hold buffers for what is left
+# A buffer costs a detailed route of the whole block, so buffers go only where
+# hold still misses ECO_HOLD_BUFFER_MARGIN after the swaps.
 foreach mode [dict keys $::eco_modes] {
   eco_mode $mode
   puts "eco: hold repair in mode $mode"
-  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_BUFFER_MARGIN) -verbose
 }
 eco_mode flow
 
@@ -118,7 +303,9 @@ foreach inst [$block getInsts] {
   if { ![dict exists $before $name] } {
     continue
   }
-  if { [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName] } {
+  # Resized cells may move; cells swapped for a twin of the same outline stay
+  if { [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]
+       && !([dict exists $swapped $name] && [dict get $swapped $name] eq [[$inst getMaster] getName]) } {
     continue
   }
   set status [$inst getPlacementStatus]
@@ -141,6 +328,12 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] [$inst getLocation]]
   if { [dict exists $before $name] && [dict get $before $name] eq $now } {
+    continue
+  }
+  # A cell swapped for hold, in its place, changes no wire
+  if { [dict exists $swapped $name] && [dict exists $before $name]
+       && [dict get $swapped $name] eq [lindex $now 0]
+       && [lindex [dict get $before $name] 1] eq [lindex $now 1] } {
     continue
   }
   lappend changed $inst
@@ -266,9 +459,22 @@ orfs_write_sdc $::env(RESULTS_DIR)/6_eco_out.sdc
 
 # Report after, on fresh parasitics, read for each corner
 # One read annotates only the first corner, which leaves fast-corner hold off.
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# When no cell moved and no wire changed, the finished layout's extraction
+# stands: the swaps for twins change no wire, and in the session that made
+# them the extractor leaves out every net on a swapped cell (eco-09: 16 nets
+# on five swapped cells were missing from its extraction, and the report
+# read hold at -23.0 ps on them, while the final report's extraction of the
+# written layout, in a session of its own, had all 134,603 nets). With
+# changed cells the fresh extraction is needed, and nets on cells swapped in
+# this session are then missing from it.
 set spef $::env(RESULTS_DIR)/6_eco.spef
-write_spef $spef
+if { [llength $changed] == 0 } {
+  file copy -force $::env(RESULTS_DIR)/6_eco_in.spef $spef
+  puts "eco: no cell changed; the finished layout's extraction is kept"
+} else {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+}
 read_spef -corner slow $spef
 read_spef -corner fast $spef
 eco_slack after

@@ -22,6 +22,38 @@ source $::env(FLOW_SCRIPT_DIR)/clock_eco.tcl
 set db [ord::get_db]
 set block [ord::get_db_block]
 
+# Apply the ECO's swaps for hold
+# The ECO stage writes its layout through unchanged when its only changes are
+# swaps for slower twins (eco.tcl), so they are made again here, from its
+# list; on a layout that the ECO wrote they are already in place.
+set hold_swap_file $::env(RESULTS_DIR)/6_eco_hold_swaps.txt
+if { ![file exists $hold_swap_file] } {
+  error "eco_setup: the ECO's list of hold swaps $hold_swap_file is missing"
+}
+set hold_swaps 0
+set channel [open $hold_swap_file]
+foreach line [split [read $channel] "\n"] {
+  if { [string trim $line] eq "" || [string match "#*" $line] } {
+    continue
+  }
+  lassign $line name master twin
+  set inst [$block findInst $name]
+  if { $inst eq "NULL" } {
+    error "eco_setup: no instance $name for its hold swap"
+  }
+  set now [[$inst getMaster] getName]
+  if { $now ne $master && $now ne $twin } {
+    error "eco_setup: $name is a $now, neither $master nor $twin"
+  }
+  if { $now ne $twin } {
+    $inst swapMaster [$db findMaster $twin]
+  }
+  incr hold_swaps
+  puts "eco_setup: hold swap $name $master to $twin"
+}
+close $channel
+puts "eco_setup: $hold_swaps hold swaps of the ECO in place"
+
 set margin $::env(ECO_SETUP_MARGIN)
 set hold_floor $::env(ECO_SETUP_HOLD_FLOOR)
 set swap_limit $::env(ECO_SETUP_SWAP_LIMIT)
@@ -183,8 +215,11 @@ for { set round 1 } { $round <= 20 } { incr round } {
       set pin [get_property $point pin]
       set arrival [get_property $point arrival]
       if { $previous ne "" && [get_property $pin direction] eq "output"
-           && ![catch { get_full_name [get_cells -of_objects $pin] } cell] } {
-        set inst [$block findInst $cell]
+           && ![catch { get_cells -of_objects $pin } cell] && $cell ne "" } {
+        # The database escapes the brackets in a name that the timer gives
+        # plainly, so the instance is found through the timer's object: by
+        # name, every cell of a bused register was passed over
+        set inst [sta::sta_to_db_inst $cell]
         if { $inst ne "NULL" } {
           lappend stages [list [expr { $arrival - $previous }] $inst]
         }
@@ -245,7 +280,7 @@ puts "eco_setup: $left endpoints still miss setup"
 
 # Write the layout
 # With no swap, the ECO's layout goes through as it came.
-if { [llength $swaps] == 0 } {
+if { [llength $swaps] == 0 && $hold_swaps == 0 } {
   puts "eco_setup: no cell swapped; the ECO's layout is written through unchanged"
   file copy -force $::env(RESULTS_DIR)/6_eco_out.odb $::env(RESULTS_DIR)/6_1_fill.odb
 } else {
