@@ -98,3 +98,16 @@ clockprobe-02,working tree of ce0c98b,port-register clock arrivals on finish-06,
 slewprobe-02,working tree of ce0c98b,clock slew on finish-06's extraction,,,,,,,,scripts/clock_slew_probe.tcl at TT: the moved leaf clknet_4_12__leaf_u_out.descriptor_clk 37.0 ps with its furthest flop 37.2 um from the driver (pass 2 82.8 ps at 73.8 um); highest of 2267 clock nets clknet_memory_6 at 52.4 ps
 cts-12,working tree of 17b7888,clock tree and repair,0.0,0,-72.2,,,18884,131088,pass 4 from the clock tree: port branches on the leaf's own master and judged with 30 ps of lateness; all 14 branches one level above their leaf at predicted -11.0 to -0.8 ps; 19263 hold buffers; hold before global route -25.6 SS and -72.2 FF (TNS -5713); 11 min 32 s at 2.8 GB
 grt-11,working tree of 17b7888,global route and repair,0.0,0,13.6,0,,19113,134118,pass 4: 21.92% usage without overflow; 118 repair buffers and 2868 hold buffers; setup met at SS and FF; hold +25.5 SS and +13.6 FF on estimates; 33 min 42 s at 4.1 GB; detailed route started and not recorded
+synth-08,working tree of 4f5c0cd,synthesis,,,,,,24069,110616,pass 4 rebuilt from an empty build folder on a new machine (make celllist and make finish FLOW_RUN=base at 8 threads); the same netlist as synth-07 (110616 cells; 24068.9 um2); started 05:43
+place-19,working tree of 4f5c0cd,detail place,-334.7,-8925,-12.4,,,16998,108964,pass 4 rebuild; every summary figure as place-18; placement ended 05:58
+cts-13,working tree of 4f5c0cd,clock tree and repair,0.0,0,-72.2,,,18884,131088,pass 4 rebuild; every summary figure as cts-12 (hold -25.6 SS and -72.2 FF before global route); ended 06:17
+grt-12,working tree of 4f5c0cd,global route and repair,0.0,0,13.6,0,,19113,134118,pass 4 rebuild; every summary figure as grt-11 (hold +25.5 SS and +13.6 FF on estimates); 38 min
+route-09,working tree of 4f5c0cd,detailed route,,,,,0,19113,134118,pass 4: 31302 then 2768 then 1626 then 36 then 2 then 2 then 0 violations; detailed_route 1 h 14 min 37 s at a 41.5 GB peak (8 threads)
+finish-07,working tree of 4f5c0cd,finish and GDS,-0.5,-0.5,-1.3,,,19113,134118,pass 4: finished layout and GDS at 08:24; on its extraction as the ECO read it in each mode of sign-off: setup -0.5 ps SS and hold -1.3 ps FF (func and capture); picture runs/finish-07.png
+signoff-08,working tree of fafb27a,sign-off of finish-07 before the ECO,-0.5,-0.5,-0.9,,0,19113,134118,signoff run -D layout=base -j 8 (27 min): SIGNOFF FAIL with 26 passed; port skew passes (48.9 ps SS; the port_skew pending row was reported empty); setup -0.47 ps SS at u_out_buf wd_in[96]; hold -0.9 and -0.1 ps FF at two SI pins; IR 1.75%; 80.1 mW; wire 743950 um; own checks pass beside it
+eco-09,working tree of fafb27a to 0c0d0a2,ECO on finish-07 (three starts),-0.5,-0.5,2.0,,,,134118,start 1: 5 hold buffers by repair_timing and stopped before detailed routing; start 2: 3 swaps and 3 buffers and stopped; start 3: 5 swaps to slower twins (3 port buffers LVT to RVT and 2 launching SDFHx1 LVT to RVT); ECO hold at FF -1.3 to +2.0 ps with no buffer and no route; its after-report read -23.0 ps from an in-session extraction missing the 16 nets on the swapped cells
+eco_setup-03,working tree of 0c0d0a2,setup ECO on eco-09,14.6,0,,,,,134118,applied eco-09's 5 hold swaps; swapped 2 OA211x2 (RVT to LVT and LVT to SLVT): wd_in[96] setup -0.5 to +19.1 ps; worst setup +14.6 ps on the ECO's extraction (which lacked the 16 nets on the swapped cells)
+eco-10,0c0d0a2,ECO of the closing run,-0.5,-0.5,2.0,,,,134118,make signoff SIGNOFF_FLAGS=--record: the 5 hold swaps of eco-09 start 3; no buffer; no cell changed and no route; the finished layout and its extraction kept; ECO hold +2.0 ps FF in func and capture
+eco_setup-04,0c0d0a2,setup ECO of the closing run,14.6,0,,,,,134118,applied eco-10's 5 hold swaps and swapped the same 2 OA211x2 as eco_setup-03 (wd_in[96] -0.5 to +19.1 ps; wd_in[35] +4.7 to +14.6 ps); 0 endpoints miss setup
+signoff-09,0c0d0a2,closing sign-off of the final layout,14.6,0,3.6,,0,19113,134118,make signoff SIGNOFF_FLAGS=--record 09:07 to 09:48 (signoff run about 25 min): SIGNOFF PASS with 28 passed; port skew 48.9 ps SS; clock slew 47.8 ps TT; IR 1.75% VDD and 1.66% VSS; 80.1 mW; wire 743946 um; own checks pass (SLVT 9055 of 134118; floorplan 100 of 100; 5600 scan bits)
+views-03,0c0d0a2,hand-off views of the final layout,,,,,,,,make views from signoff-09's final layout: GDS 169786054 bytes; LEF; Liberty at SS and FF; netlist; SPEF; SDC of func shift and capture; pin table doc/integration_pins.inc (466 pins on 33 ports and 36 supply straps)
