@@ -4,15 +4,17 @@ Kilkee-ZENC integration notes
 Kilkee-ZENC is one flat hard block on ASAP7 that sits between the match finder and the output
 consumer of one compression engine. Both neighbors connect on the north edge, and the APB bus,
 clocks, resets and scan connect on the east edge. The die is 265.842 x 190.620 um (50,674.8 um2),
-with the core 1.08 um inside it on every side. Release 1.0 is handed over as the views below, built
+with the core 1.08 um inside it on every side. Release 1.1 is handed over as the views below, built
 by ``make views`` from the final layout.
 
-The figures on this page name the run that produced them. Release 1.0 is the final layout of run
-signoff-05: the finished layout of the release run (release-01: ``make signoff`` from a clean
-checkout of commit ebc0d9f, routed as route-04 and finished as finish-03), to which the setup ECO
-(eco_setup-02) swapped two ``OA211x2`` cells for their LVT twins of the same outline and pin
-shapes; no cell moved and no wire changed. The views below are those of that layout (views-02);
-its Liberty models, LEF and SDC views are byte for byte those of the finished layout (views-01).
+The figures on this page name the run that produced them. Release 1.1 is the final layout of the
+closing run signoff-09 (``make signoff SIGNOFF_FLAGS=--record`` at commit 0c0d0a2, SIGNOFF PASS):
+the finished layout finish-07 (closure pass 4, routed as route-09 from an empty build folder), to
+which the ECO (eco-10) swapped five cells for their slower twins of the same outline and pin shapes
+for hold, and the setup ECO (eco_setup-04) swapped two ``OA211x2`` cells for faster twins; no cell
+moved and no wire changed. The views below are those of that layout (views-03). The arc table in
+Clocks and modes still gives release 1.0's figures (views-01); it was not read again from
+release 1.1's timing models.
 
 Hand-off views
 --------------
@@ -50,9 +52,9 @@ clock port's driving cell into every arc. The SDC views keep the driving cell (`
 on every input) and the 5 fF load on every output that sign-off used. The SDC and Liberty views give
 times in ps and capacitance in fF, the kit's units, and the SDC views do not set them. Each SDC view
 ties the budgets to the register nearest the mean arrival as found on the flow's parasitics at SS.
-Each SDC view names that register in its ``-reference_pin`` options; for the release layout the
-functional view takes ``u_cost.u_fse.g_table[1].g_bank[0].cumul_bank[87]`` for ``clk`` and
-``u_apb.config_transfer_q[46]`` for ``apb_pclk`` (views-01). Sign-off chooses its own reference on
+Each SDC view names that register in its ``-reference_pin`` options; for release 1.1 the
+functional view takes ``u_cost.u_fse.g_table[2].g_bank[1].state_bank[18]`` for ``clk`` and
+``u_apb.apb_prdata[11]`` for ``apb_pclk`` (views-03). Sign-off chooses its own reference on
 its own extraction, which may be a different register of the same mean arrival.
 
 The memories have only typical Liberty views and LEF abstracts. Every path through a memory is
@@ -141,12 +143,13 @@ The constraints carry two kinds of exception:
   This bounds the assertion through the reset synchronizer and the gates that force the valid and
   ready outputs low. The path from ``apb_presetn`` to ``apb_pready`` is bounded by one APB period
   (10,000 ps) instead, in every mode, because that port also carries the 4 ns APB output budget,
-  which one core period cannot hold. Sign-off run signoff-05 meets every
+  which one core period cannot hold. Sign-off run signoff-09 meets every
   bound of both kinds.
 
 The models place the block's clock insertion on the clock pins, and give the reset arcs. The
-figures below are those of the views built from the finished layout (finish-03, run views-01), the
-same byte for byte as those of the final layout (views-02), at a
+figures below are release 1.0's, from the views of its finished layout (finish-03, run views-01),
+the same byte for byte as those of its final layout (views-02); release 1.1's models (views-03)
+were not read for this table. They are at a
 5.76 fF load, rise then fall.
 
 ========================================== ========== ==========
@@ -198,7 +201,7 @@ The stated throughput, one 4 KiB block every 2,048 cycles at four Huffman lanes,
 the match finder delivers each block within 1,816 cycles of its first word being accepted. Intake
 and the rest of the pipeline then fit in two block intervals. The bench's ``paced`` run, whose
 source takes exactly that long for each block, measures 1,826 cycles a block, and its full-rate
-``workload`` run 826 cycles (the bench of signoff-05). A slower match finder lowers the block rate and corrupts
+``workload`` run 826 cycles (the bench of signoff-09). A slower match finder lowers the block rate and corrupts
 nothing. The block is built with four lanes. At two lanes the bound would be 2,840 cycles.
 
 Output blocks
@@ -222,23 +225,23 @@ Scan
 
 Every flop but the four reset-synchronizer flops is a scan flop, stitched by location into 17
 chains. Chains 0 to 15 are clocked by ``clk`` and chain 16 by ``apb_pclk``. The lengths below are
-those of the stitching report of the release run's placement (place-13), and ``scripts/check_scan.sh``
-found the same lengths when it traced the final layout (signoff-05).
+those of the stitching report of release 1.1's placement (place-19), and ``scripts/check_scan.sh``
+found the same lengths when it traced the final layout (signoff-09).
 
-================================= ============ ==========
-Chains                            Clock        Flops each
-================================= ============ ==========
-0, 5, 10                         ``clk``      1,461
-1 to 4, 6 to 9, 11 to 15          ``clk``      1,462
-16                                ``apb_pclk`` 228
-================================= ============ ==========
+==================================== ============ ==========
+Chains                               Clock        Flops each
+==================================== ============ ==========
+0 to 2, 4, 5, 7, 8, 10, 11, 13, 14   ``clk``      1,464
+3, 6, 9, 12, 15                      ``clk``      1,465
+16                                   ``apb_pclk`` 228
+==================================== ============ ==========
 
 To shift, you set ``scan_mode`` and ``scan_en`` high, hold ``rst_n`` and ``apb_presetn`` high, and
 run both clocks at 100 MHz, driving and sampling the scan ports 3 ns after the edge. ``scan_en`` also
 opens every clock gate. To capture, you lower ``scan_en`` and keep ``scan_mode`` high. The scan
 flops have inverting outputs, so a chain of L flops returns each ``scan_in`` bit L cycles later,
-inverted when L is odd. The longest chain loads in 1,462 cycles (14.6 us). ``check_scan.sh``
-shifted 5,589 bits through all 17 chains of the final layout with no error (signoff-05), with both clocks driven from one 100 MHz
+inverted when L is odd. The longest chain loads in 1,465 cycles (14.7 us). ``check_scan.sh``
+shifted 5,600 bits through all 17 chains of the final layout with no error (signoff-09), with both clocks driven from one 100 MHz
 source. No scan DEF is delivered, and the chains can be traced in the netlist from each
 ``scan_in`` to its ``scan_out``.
 
@@ -260,15 +263,16 @@ the SS supply of 0.63 V, with the activity of the bench's sustained workload.
 ======== ==================== ============================ ===================== ==========
 Rail     Block's drop         Place                        Left of 3% for you    Run
 ======== ==================== ============================ ===================== ==========
-``VDD``  1.75% (11.0 mV)      107.1, 165.5 um, histogram   1.25%                 signoff-05
+``VDD``  1.75% (11.0 mV)      107.1, 165.5 um, histogram   1.25%                 signoff-09
                               macro of lane 2
-``VSS``  1.82% (11.5 mV)      145.6, 75.1 um               1.18%                 signoff-05
+``VSS``  1.66% (10.4 mV)      78.7, 165.5 um, histogram    1.34%                 signoff-09
+                              macro of lane 0
 ======== ==================== ============================ ===================== ==========
 
 These figures are sign-off's static drop on the final layout, with the workload's
 activity and ideal supplies at the 18 M9 pin shapes of each rail.
 
-The workload draws 79.7 mW at SS on the final layout (signoff-05). The memory power in that figure is the specification's estimate of 3 mW for each 256x128
+The workload draws 80.1 mW at SS on the final layout (signoff-09). The memory power in that figure is the specification's estimate of 3 mW for each 256x128
 memory and 1.5 mW for each other memory, so the power and the drop are estimates.
 
 Approved cells
@@ -283,7 +287,7 @@ the platform's settings would overwrite it, and adds ``DFFHQx4``, which has no s
 also keeps off the scan flops and clock gates, which only the scan swap and the RTL's own wrappers
 place. The clock trees use LVT buffers only, and the ECO stage swaps any SLVT cell that repair put
 on a clock net to its LVT twin. ``scripts/check_cells.tcl`` then checks the routed database against
-the list, the 25% SLVT share and the clock-cell rule. On the final layout (signoff-05) it found no cell
-outside the list, 5.5% SLVT (7,257 of 131,779 logic cells), and no SLVT cell on any of the 2,259
+the list, the 25% SLVT share and the clock-cell rule. On the final layout (signoff-09) it found no cell
+outside the list, 6.8% SLVT (9,055 of 134,118 logic cells), and no SLVT cell on any of the 2,267
 clock nets. If you add cells
 around the block, for example port buffers, take them from the same list.

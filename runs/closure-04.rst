@@ -201,3 +201,19 @@ estimates, as sign-off's notes say.
 No run took this commit from a clean clone through every stage in one ``make signoff``: the stages
 through the finished layout ran from an empty build folder in this checkout (``make finish`` on
 4f5c0cd's flow, whose content for those stages 0c0d0a2 keeps), and the closing run reused them.
+
+Release bars (signoff-10)
+-------------------------
+
+``signoff run signoff/kilkee_zenc.toml --release -j 8 --out build/signoff/release`` on the same
+final layout, 09:51 to 10:19, with signoff/pending holding only the project's own-check rows:
+
+.. code-block:: text
+
+   PASS  slack        69 of 69 items passed, 613 s
+   PASS  rtl          7 of 7 items passed, 1668 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS kilkee_zenc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its ``report.json`` gives ``"verdict": "PASS"`` and ``"release": true``. The record check compared
+this run's 20 figures with those that signoff-09 wrote to ``runs/signoff.csv`` and passed them all.

@@ -111,3 +111,4 @@ eco-10,0c0d0a2,ECO of the closing run,-0.5,-0.5,2.0,,,,134118,make signoff SIGNO
 eco_setup-04,0c0d0a2,setup ECO of the closing run,14.6,0,,,,,134118,applied eco-10's 5 hold swaps and swapped the same 2 OA211x2 as eco_setup-03 (wd_in[96] -0.5 to +19.1 ps; wd_in[35] +4.7 to +14.6 ps); 0 endpoints miss setup
 signoff-09,0c0d0a2,closing sign-off of the final layout,14.6,0,3.6,,0,19113,134118,make signoff SIGNOFF_FLAGS=--record 09:07 to 09:48 (signoff run about 25 min): SIGNOFF PASS with 28 passed; port skew 48.9 ps SS; clock slew 47.8 ps TT; IR 1.75% VDD and 1.66% VSS; 80.1 mW; wire 743946 um; own checks pass (SLVT 9055 of 134118; floorplan 100 of 100; 5600 scan bits)
 views-03,0c0d0a2,hand-off views of the final layout,,,,,,,,make views from signoff-09's final layout: GDS 169786054 bytes; LEF; Liberty at SS and FF; netlist; SPEF; SDC of func shift and capture; pin table doc/integration_pins.inc (466 pins on 33 ports and 36 supply straps)
+signoff-10,3541402,release bars on the final layout of signoff-09,14.6,0,3.6,,0,19113,134118,signoff run --release -j 8 --out build/signoff/release 09:51 to 10:19: SIGNOFF PASS with 29 passed (record 20 of 20 against signoff-09's figures); report.json release true

@@ -6,101 +6,93 @@ prices every literal and sequence mode, builds the Huffman and FSE tables and se
 Zstandard block on a 128-bit stream. It is hardened as one flat block on ASAP7 with a restricted cell
 list at 800 MHz, with 13 SRAM macros, in a die of 265.842 x 190.620 um.
 
-![placed release layout: the 13 macros with their halos, the M9 straps and the cell density](runs/place-13.png)
+![placed layout of release 1.1: the 13 macros with their halos, the M9 straps and the cell density](runs/place-19.png)
 
-The picture is the placement of release 1.0 (run place-13 of the release run release-01, commit
-ebc0d9f), drawn as `make place_image` draws it: the macros in blue with their halos, the M9 power
-straps in red, and the standard cells as grey density. `runs/route_final.png` is the routed
-layout of the same run.
+The picture is the placement of release 1.1 (run place-19, commit 4f5c0cd's flow), drawn as
+`make place_image` draws it: the macros in blue with their halos, the M9 power straps in red, and
+the standard cells as grey density. `runs/finish-07.png` is the routed layout of the same pass.
 
 ## Status
 
-**Closure pass 3 is not signed off; release 1.0 below stays the layout of record.** Pass 3
-(`runs/closure-03.rst`) routed with no violation in 1 h 24 min (route-08), and a whole
-`signoff run` of its finished layout before the ECO (signoff-07, commit ed6f786's flow) passed
-every check but two, with the project's own checks passing beside it:
+**Release 1.1 is signed off: `SIGNOFF PASS kilkee_zenc: 28 passed`** (run signoff-09). Release
+1.1 is the final layout of `make signoff SIGNOFF_FLAGS=--record` at commit 0c0d0a2, which ran the
+ECO, the setup ECO, the project's own checks and `signoff run` in every mode (`func`, `shift`,
+`capture`) at every corner, and recorded its figures in `runs/signoff.csv`
+(`runs/signoff-09.rst`). The stages before the ECO ran in the same checkout from an empty build
+folder, as closure pass 4 (`runs/closure-04.rst`: synth-08 to finish-07, `make finish` on commit
+4f5c0cd's flow, whose content for those stages 0c0d0a2 keeps); the closing run reused them by
+content. No run took the release commit from a clean clone through every stage in one
+`make signoff`.
 
-- `clocks`: 120 port registers of `u_out` (`out_data`, `out_bytes`) are clocked up to 85.2 ps
-  after the mean of the 579 port registers at SS (limit 62.5). The clock-tree stage had hung them
-  on five new branches at a predicted +30.1 to +33.0 ps; its prediction counts no wire from the
-  tap to the new buffer.
-- `record`: `runs/signoff.csv` holds release 1.0's figures, and this layout has 742,349 um of
-  wire against 724,000; a closing run with `--record` writes its own.
+The release bars pass too: `signoff run --release` on the same layout gave `SIGNOFF PASS
+kilkee_zenc: 29 passed`, its record check comparing 20 figures with the closing run's (signoff-10).
 
-Pass 2's other misses are fixed at their cause without an ECO: hold passes in every mode at every
-corner (worst +3.2 ps at FF), and clock slew at TT is at most 48.6 ps, since the tree stage now
-moves the driver of a clock net with a flop more than 55 um away to the middle of its loads
-(slewprobe-01); scan chains end on an ungated flop, so chain 10's gated tail is gone. Setup passes
-at +10.5 ps. The ECO still cannot route: with an incremental global route in place of a full one
-(eco-07, eco-08), its router again found about 1,200 M1 and M2 spacing violations over the whole
-block in its first pass, and it was stopped; its own timer also reads hold misses (-5.5 ps at SS)
-that sign-off, which holds the scan enable by case analysis, does not. A probe of the finished layout (clockprobe-02) read those registers at +76 ps even on its
-own placement estimates: the step had driven each branch with a `BUFx4` where the leaves it stands
-in for are `BUFx8`. This commit gives a new branch the leaf buffer's master, and judges each tap
-with 30 ps of lateness (`PORT_BRANCH_LATENESS`) for the tap-to-buffer wire that the prediction does
-not count. Pass 4 took both through the clock tree and global route (cts-12: every branch one level above its leaf; grt-11: no overflow, setup met, hold +13.6 ps at FF on estimates); its detailed route and sign-off are not recorded. Tag `v1.0` builds release 1.0.
+How it closed:
 
-**Release 1.0 is not signed off: one check stays open there as a fault of the sign-off command.** Release 1.0, tagged
-`v1.0`, is the final layout of run signoff-05: `make signoff SIGNOFF_FLAGS=--record` in a checkout of commit
-97817b2, in which synthesis, floorplan, placement, clock tree, routing and finish were the
-release run's (release-01, a clean clone of commit ebc0d9f, RTL 04d7fe8: runs synth-04 to
-finish-03), kept because their inputs' contents are unchanged. The ECO stage (eco-05) found no
-slew, load, hold or port-skew repair to make; the setup ECO (eco_setup-02) swapped two `OA211x2`
-cells from RVT to their LVT twins of the same outline and pin shapes, which took the only setup
-miss (3.5 ps at SS at a write-data pin of the output-buffer memory, signoff-03) to a worst of
-+11.9 ps, with no cell moved and no wire changed. The whole `signoff run` in every mode (`func`,
-`shift`, `capture`) at every corner then passed every check but one (signoff-05, recorded in
-`runs/signoff.csv`): `SIGNOFF OPEN kilkee_zenc (not signed off): 27 passed; open: rtl`. Setup,
-hold, port skew, clocks, slew and load, IR drop (1.75% VDD, 1.82% VSS), power, `routing`, `drc`
-and `lvs` all pass. What stood open at release 1.0, each in the `signoff/pending` of tag `v1.0` with its figure and cause:
+- Port skew, the last miss of pass 3, was fixed in the clock-tree stage: a new port branch takes
+  its leaf buffer's master and each tap is judged with 30 ps of lateness
+  (`PORT_BRANCH_LATENESS`). The 579 port registers of `clk` lie within 48.9 ps of their mean at
+  SS (limit 62.5).
+- The finished layout before the ECO (finish-07) missed sign-off by 0.5 ps of setup at SS at one
+  write-data pin of the output-buffer memory and by 0.9 and 0.1 ps of hold at FF at two scan
+  inputs (signoff-08). The ECO now judges hold in each mode of sign-off, and mends it by swapping
+  cells on the failing path for their slower twins of the same outline and pin shapes before it
+  adds any buffer: five swaps (three port buffers and two launching registers, LVT to RVT) and no
+  buffer, so no cell moved and no wire changed (eco-10). The setup ECO swapped two `OA211x2` cells
+  for faster twins (eco_setup-04). Worst setup is then +14.6 ps and worst hold +3.6 ps.
 
-- The `rtl` check, a `tool:` row: on the final netlist it reports `mf_valid` and 2,005 of 23,721
-  registers, pairing registers that synthesis merged or recoded with the wrong RTL partners
-  (signoff-04, signoff-05). The lock-step replay of the RTL and the synthesized netlist over the
-  bench's 11 runs (`make rtl_replay`, rtl-02, and replay-02 with signoff-04's points) finds no difference at any output,
-  register or macro pin, and sign-off's own gate-level simulation of the final netlist passes
-  (`gatesim`, 22 of 22 items). The replay's reader does not parse the final netlist, which
-  OpenROAD writes; it fails on it rather than compare nothing.
-- The `seq_buf1` pin-side item of the floorplan check (its logic lies on both sides).
+What stays open, each written down with its reason:
 
-Also open: mutants 92, 94, 98 and 106, which keep their written reasons in
-`doc/design_review.rst`, and design-review row D5. No run took release 1.0's commit from a clean
-clone through every stage; the stages before the ECO were reused by content, not run again.
+- The ECO's detailed router has not converged on this block when the ECO adds buffers: on pass 3
+  its first pass found about 1,200 M1 and M2 spacing violations over the whole block (eco-08), with
+  the cause not found. Release 1.1 needed no buffer, so no ECO route ran.
+- In the session that swaps cells, the extractor leaves out the nets on the swapped cells (eco-09);
+  the ECO therefore keeps the finished extraction when no cell moved, and a fresh session extracts
+  the written layout. An ECO that adds buffers after swaps would extract in that session and miss
+  those nets in its own report; sign-off extracts on its own.
+- The `seq_buf1` pin-side item of the floorplan check is open on the placed database that CI
+  checks (2,907 cells west of 5,051) and passes on the final layout (134 west, 145 east).
+- Mutants 92, 94, 98 and 106 survive with their written reasons in `doc/design_review.rst`, and
+  design-review row D5 stays open.
+
+**Release 1.0** (tag `v1.0`, run signoff-05, commit 97817b2 on release-01's stages) was not signed
+off: `SIGNOFF OPEN kilkee_zenc (not signed off): 27 passed; open: rtl`, with the `rtl` check open as
+a `tool:` row (it paired registers that synthesis merged or recoded with the wrong RTL partners;
+it passed on every later layout that sign-off judged: rtl-05 and signoff-06 to signoff-09) and the `seq_buf1` pin item
+open. Tag `v1.1` marks release 1.1.
 
 ## Targets and results
 
-Every figure below comes from the runs that made release 1.0: the release run release-01 (`make
-signoff SIGNOFF_FLAGS=--record` from a clean clone of commit ebc0d9f, RTL 04d7fe8: stages synth-04
-to finish-03), and `make signoff SIGNOFF_FLAGS=--record` in a checkout of commit 97817b2 that
-reused those stages and ran the ECO (eco-05), the setup ECO (eco_setup-02), the project's own
-checks and the closing `signoff run` (signoff-05). The runs are in `runs/runs.csv` with a record
-for most in `runs/`.
+Every figure below comes from release 1.1's runs: the closing run signoff-09 (`make signoff
+SIGNOFF_FLAGS=--record` at commit 0c0d0a2, with the ECO eco-10, the setup ECO eco_setup-04 and the
+project's own checks beside `signoff run`), and the stages before it, synth-08 to finish-07. The
+runs are in `runs/runs.csv`, with records in `runs/closure-04.rst` and `runs/signoff-09.rst`.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Function | exact Zstandard blocks | 11 of 11 bench runs pass, byte for byte against the model, with each build's length equal to the cycle model's (bench check, 15 of 15 items) | signoff-05 |
-| Block interval at four lanes | at most 2,048 cycles | 826 cycles (text with matches), 1,826 paced at the delivery bound | bench of signoff-05 |
-| Build stage | at most 1,000 cycles | 645 cycles at worst by the exact cycle model, which the bench holds each build to | `model/zenc_cycles.py`, bench of signoff-05 |
-| Cells | about 50,000 (at most 100,000 by the limits) | 109,126 synthesized; 131,779 on the final layout | synth-04, eco_setup-02 |
-| SLVT share | at most 25% | 5.5% of logic cells (7,257 of 131,779) | `scripts/check_cells.tcl` in signoff-05 |
-| Die outline | 50,600 to 50,700 um2 at 1.38 to 1.42 | 50,674.8 um2, 265.842 x 190.620 um (1.395), fixed at RTL freeze | signoff-05 |
-| Core clock, SS 0.63 V 100 C | 800 MHz | met in every mode at every corner on extraction; worst setup slack +11.9 ps (`func`, SS), after the setup ECO's two same-footprint swaps (-3.5 ps before them, signoff-03) | eco_setup-02, signoff-05 |
-| Reset to `apb_pready` | within one APB period | met in every mode under its 10 ns bound | signoff-05 |
-| Hold, SS and FF | no negative slack | met in every mode at every corner, on extraction; worst +2.3 ps | signoff-05 |
-| Slew, capacitance | within Liberty's limits | no pin over either limit at any corner (19 of 19 items) | signoff-05 |
-| Clock slew at TT | at most 60 ps | passes (clock check, 24 of 24 items) | signoff-05 |
-| Port buffers | a buffer at every port | passes; all 34 scan ports buffered in stitching | signoff-05 |
-| Routing | M2 to M7, no overflow, no DRC | global route without overflow (21.4% of the resource); detailed routing ends with no violation and no antenna violation; sign-off's `routing` check passes | grt-06, route-04, signoff-05 |
-| DRC | no marker beyond a stock block's | none beyond a stock block's (108 of 540 windows, the deck's sample) | signoff-05 |
-| LVS (metal traced to cell pins; the kit has no deck) | no difference | passes | signoff-05 |
-| Static IR drop | at most 3% per rail | 1.75% (VDD) and 1.82% (VSS) at the workload's 79.7 mW | signoff-05 |
-| Netlist against RTL | equal | `rtl` check open as a tool fault (it pairs merged and recoded registers wrongly); the lock-step replay of RTL and synthesized netlist finds no difference over 11 bench runs (384,488 core cycles), and sign-off's gate-level simulation of the final netlist passes (22 of 22 items) | rtl-02, replay-02, signoff-05 |
-| Cells outside the approved list | none in the routed database | none, and no SLVT cell on any of the 2,259 clock nets | `scripts/check_cells.tcl` in signoff-05 |
-| Port registers | within 62.5 ps of the mean clock arrival | passes in every mode at every corner | signoff-05 |
-| Scan | 17 chains, every chain shifts | 3 x 1,461, 13 x 1,462 and 1 x 228 flops; 5,589 bits shifted through all 17 chains with their port buffers | place-13, `scripts/check_scan.sh` in signoff-05 |
-| Mutants | 85% of 30 and 70% of 20 | both pass (2 of 2 items); survivors 92, 94, 98 and 106 keep their written reasons | signoff-05 |
-| Coverage | 90% of lines and branches | passes (3 of 3 items) | signoff-05 |
-| Floorplan targets | utilization, aspect, pins, keep-outs, layers, chains | 99 items pass on the final layout; the `seq_buf1` pin item is open (161 cells on its pins west, 131 east) | `scripts/check_floorplan.tcl` in signoff-05 |
+| Function | exact Zstandard blocks | 11 of 11 bench runs pass, byte for byte against the model, with each build's length equal to the cycle model's (bench check, 15 of 15 items); the final netlist passes the same runs in gate-level simulation (22 of 22 items) | signoff-09 |
+| Block interval at four lanes | at most 2,048 cycles | 826 cycles (text with matches), 1,826 paced at the delivery bound | bench of signoff-09 |
+| Build stage | at most 1,000 cycles | 645 cycles at worst by the exact cycle model, which the bench holds each build to | `model/zenc_cycles.py`, bench of signoff-09 |
+| Cells | about 50,000 (at most 100,000 by the limits) | 110,616 synthesized; 134,118 on the final layout | synth-08, signoff-09 |
+| SLVT share | at most 25% | 6.8% of logic cells (9,055 of 134,118) | `scripts/check_cells.tcl` in signoff-09 |
+| Die outline | 50,600 to 50,700 um2 at 1.38 to 1.42 | 50,674.8 um2, 265.842 x 190.620 um (1.395), fixed at RTL freeze | signoff-09 |
+| Core clock, SS 0.63 V 100 C | 800 MHz | met in every mode at every corner on extraction; worst setup slack +14.6 ps (`func`, SS), after the setup ECO's two same-footprint swaps (-0.5 ps before them, signoff-08) | eco_setup-04, signoff-09 |
+| Reset to `apb_pready` | within one APB period | met in every mode under its 10 ns bound | signoff-09 |
+| Hold, SS and FF | no negative slack | met in every mode at every corner, on extraction; worst +3.6 ps (`func`, FF), after the ECO's five same-footprint swaps (-0.9 ps before them, signoff-08) | eco-10, signoff-09 |
+| Slew, capacitance | within Liberty's limits | no pin over either limit at any corner (19 of 19 items) | signoff-09 |
+| Clock slew at TT | at most 60 ps | 47.8 ps at most | signoff-09 |
+| Port buffers | a buffer at every port | passes; all 34 scan ports buffered in stitching | signoff-09 |
+| Routing | M2 to M7, no overflow, no DRC | global route without overflow (21.92% of the resource); detailed routing ends with no violation; sign-off's `routing` check passes (0 opens, 0 shorts, 0 violations) | grt-12, route-09, signoff-09 |
+| DRC | no marker beyond a stock block's | none beyond a stock block's (108 of 540 windows, the deck's sample) | signoff-09 |
+| LVS (metal traced to cell pins; the kit has no deck) | no difference | passes (7 of 7 items) | signoff-09 |
+| Static IR drop | at most 3% per rail | 1.75% (VDD) and 1.66% (VSS) at the workload's 80.1 mW | signoff-09 |
+| Netlist against RTL | equal | `rtl` check passes (7 of 7 items: 177 of 177 outputs and 23,751 of 23,793 registers proved equal, 42 compare points resting on 20,000 random cycles, 0 differences in 64 random runs) | signoff-09 |
+| Cells outside the approved list | none in the routed database | none, and no SLVT cell on any of the 2,267 clock nets | `scripts/check_cells.tcl` in signoff-09 |
+| Port registers | within 62.5 ps of the mean clock arrival | 48.9 ps at SS, 32.7 ps at TT, 32.3 ps at FF | signoff-09 |
+| Scan | 17 chains, every chain shifts | 11 x 1,464, 5 x 1,465 and 1 x 228 flops; 5,600 bits shifted through all 17 chains with their port buffers | place-19, `scripts/check_scan.sh` in signoff-09 |
+| Mutants | 85% of 30 and 70% of 20 | 30 of 30 and 16 of 20 caught (2 of 2 items); survivors 92, 94, 98 and 106 keep their written reasons | signoff-09 |
+| Coverage | 90% of lines and branches | 99.3% of lines and 98.2% of branches (3 of 3 items) | signoff-09 |
+| Floorplan targets | utilization, aspect, pins, keep-outs, layers, chains | all 100 items pass on the final layout | `scripts/check_floorplan.tcl` in signoff-09 |
 
 ## Using it
 
@@ -115,10 +107,10 @@ never committed.
 | `make coverage` | line and branch coverage of the bench through `signoff` |
 | `make ci` | the test command of continuous integration: `make test`, coverage, then synthesis, floorplan and placement, the floorplan check and `signoff run --early` on the placed database (`.ci/run` runs its stages one by one and counts them) |
 | `make place`, `make cts`, `make grt`, `make route`, `make finish` | the flow under `build/flow`, stage by stage; a stage runs again only when its inputs' contents change; `FLOW_RUN=NAME` keeps a run of its own |
-| `make eco` | the ECO on the finished layout's extraction: slew, load and hold repair, LVT clock cells as a guard and port-register clock branches, rerouted where it changes a net; then the setup ECO, which swaps cells on paths under 5 ps of setup for their faster twins of the same footprint without moving a cell or a wire; written as a layout of its own (`base_eco`) |
+| `make eco` | the ECO on the finished layout's extraction: slew and load repair; hold judged in each mode of sign-off and mended first by swapping cells on the failing path for their slower twins of the same outline (no cell moves, no wire changes), then by hold buffers only where hold still misses, rerouted where a net changes; LVT clock cells as a guard and port-register clock branches; then the setup ECO, which applies those swaps and swaps cells on paths under 5 ps of setup for their faster twins of the same footprint; written as a layout of its own (`base_eco`) |
 | `make views` | the hand-off views of the final layout under `build/views`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and each mode's SDC |
 | `make rtl_replay` | the RTL and the synthesized netlist in lock step over the bench's runs |
-| `make signoff` | everything from a clean checkout to GDS and the ECO (run again, at most twice, while it names nets that it must route again), then the project's own checks on the routed database and `signoff run` in every mode (`SIGNOFF_FLAGS=--record` records the closing run's figures in `runs/signoff.csv`); the project's own checks run beside the sign-off command; it runs outside CI, and took 7 h 31 min from a clean clone at a 42.3 GB peak (release-01), and 1 h 21 min with the stages before the ECO kept (signoff-04); on a later machine the stages through the finished layout took 2 h 23 min (synth-07 to finish-05); on closure pass 3 the ECO's router did not converge (eco-08), so the finished layout was signed off with `signoff run -D layout=base` (signoff-07) |
+| `make signoff` | everything from a clean checkout to GDS and the ECO (run again, at most twice, while it names nets that it must route again), then the project's own checks on the routed database and `signoff run` in every mode (`SIGNOFF_FLAGS=--record` records the closing run's figures in `runs/signoff.csv`); the project's own checks run beside the sign-off command; it runs outside CI. On this machine the stages through the finished layout took 2 h 41 min from an empty build folder at a 41.5 GB peak in detailed routing (synth-08 to finish-07), and the closing run with those stages kept 41 min (signoff-09); release 1.0's run from a clean clone took 7 h 31 min on an earlier machine (release-01) |
 
 ## Own checks
 
