@@ -8,13 +8,14 @@ with the core 1.08 um inside it on every side. Release 1.1 is handed over as the
 by ``make views`` from the final layout.
 
 The figures on this page name the run that produced them. Release 1.1 is the final layout of the
-closing run signoff-09 (``make signoff SIGNOFF_FLAGS=--record`` at commit 0c0d0a2, SIGNOFF PASS):
-the finished layout finish-07 (closure pass 4, routed as route-09 from an empty build folder), to
-which the ECO (eco-10) swapped five cells for their slower twins of the same outline and pin shapes
-for hold, and the setup ECO (eco_setup-04) swapped two ``OA211x2`` cells for faster twins; no cell
-moved and no wire changed. The views below are those of that layout (views-03). The arc table in
-Clocks and modes still gives release 1.0's figures (views-01); it was not read again from
-release 1.1's timing models.
+closing run signoff-09 (``make signoff SIGNOFF_FLAGS=--record`` at commit 0c0d0a2, SIGNOFF PASS
+with 28 checks passed). It starts from the finished layout finish-07. Runs synth-08 to finish-07
+built that layout from an empty build folder, and route-09 routed it. The ECO (eco-10) swapped
+five cells for their slower twins of the same outline and pin shapes to mend hold. These are three
+``BUFx2`` input buffers and two launching ``SDFHx1`` registers, all from LVT to RVT. The setup ECO
+(eco_setup-04) then swapped two ``OA211x2`` cells for faster twins, one from RVT to LVT and one
+from LVT to SLVT. No cell moved and no wire changed. The views below are those of that layout
+(views-03).
 
 Hand-off views
 --------------
@@ -52,10 +53,11 @@ clock port's driving cell into every arc. The SDC views keep the driving cell (`
 on every input) and the 5 fF load on every output that sign-off used. The SDC and Liberty views give
 times in ps and capacitance in fF, the kit's units, and the SDC views do not set them. Each SDC view
 ties the budgets to the register nearest the mean arrival as found on the flow's parasitics at SS.
-Each SDC view names that register in its ``-reference_pin`` options; for release 1.1 the
-functional view takes ``u_cost.u_fse.g_table[2].g_bank[1].state_bank[18]`` for ``clk`` and
-``u_apb.apb_prdata[11]`` for ``apb_pclk`` (views-03). Sign-off chooses its own reference on
-its own extraction, which may be a different register of the same mean arrival.
+Each SDC view names that register in its ``-reference_pin`` options. In release 1.1 (views-03)
+the functional and capture views take ``u_cost.u_fse.g_table[2].g_bank[1].state_bank[18]`` for
+``clk``, and the shift view takes ``u_out.out_data[118]``. All three take
+``u_apb.apb_prdata[11]`` for ``apb_pclk``. Sign-off chooses its own reference on its own
+extraction, which may be a different register of the same mean arrival.
 
 The memories have only typical Liberty views and LEF abstracts. Every path through a memory is
 timed from that view with a 10% derate, so such figures in the models and in the sign-off reports
@@ -143,23 +145,22 @@ The constraints carry two kinds of exception:
   This bounds the assertion through the reset synchronizer and the gates that force the valid and
   ready outputs low. The path from ``apb_presetn`` to ``apb_pready`` is bounded by one APB period
   (10,000 ps) instead, in every mode, because that port also carries the 4 ns APB output budget,
-  which one core period cannot hold. Sign-off run signoff-09 meets every
-  bound of both kinds.
+  which one core period cannot hold. Sign-off run signoff-09 meets every bound of both kinds.
 
 The models place the block's clock insertion on the clock pins, and give the reset arcs. The
-figures below are release 1.0's, from the views of its finished layout (finish-03, run views-01),
-the same byte for byte as those of its final layout (views-02); release 1.1's models (views-03)
-were not read for this table. They are at a
-5.76 fF load, rise then fall.
+figures below were read from release 1.1's models (views-03). Each arc is the ``cell_rise`` and
+then the ``cell_fall`` value at the third load point of its table, 5.76 fF. Each insertion range
+runs from the smaller of the rise and fall values of the pin's ``min_clock_tree_path`` to the
+larger of those of its ``max_clock_tree_path``.
 
 ========================================== ========== ==========
 Arc                                        SS (ps)    FF (ps)
 ========================================== ========== ==========
-``clk`` insertion, least to greatest       327 to 514 204 to 297
-``apb_pclk`` insertion, least to greatest  84 to 105  51 to 59
-``clk`` to ``out_valid``                   616, 615   350, 356
-``rst_n`` to ``lit_ready``                 331, 341   194, 201
-``apb_presetn`` to ``apb_pready``          166, 178   84, 86
+``clk`` insertion, least to greatest       357 to 556 218 to 321
+``apb_pclk`` insertion, least to greatest  84 to 107  50 to 60
+``clk`` to ``out_valid``                   677, 700   393, 403
+``rst_n`` to ``lit_ready``                 399, 424   234, 243
+``apb_presetn`` to ``apb_pready``          165, 177   84, 86
 ========================================== ========== ==========
 
 The budgets were signed off against the block's own register clock, so your clock tree must reach
@@ -201,8 +202,9 @@ The stated throughput, one 4 KiB block every 2,048 cycles at four Huffman lanes,
 the match finder delivers each block within 1,816 cycles of its first word being accepted. Intake
 and the rest of the pipeline then fit in two block intervals. The bench's ``paced`` run, whose
 source takes exactly that long for each block, measures 1,826 cycles a block, and its full-rate
-``workload`` run 826 cycles (the bench of signoff-09). A slower match finder lowers the block rate and corrupts
-nothing. The block is built with four lanes. At two lanes the bound would be 2,840 cycles.
+``workload`` run 826 cycles (the bench of signoff-09). A slower match finder lowers the block rate
+and corrupts nothing. The block is built with four lanes. At two lanes the bound would be 2,840
+cycles.
 
 Output blocks
 -------------
@@ -240,10 +242,10 @@ To shift, you set ``scan_mode`` and ``scan_en`` high, hold ``rst_n`` and ``apb_p
 run both clocks at 100 MHz, driving and sampling the scan ports 3 ns after the edge. ``scan_en`` also
 opens every clock gate. To capture, you lower ``scan_en`` and keep ``scan_mode`` high. The scan
 flops have inverting outputs, so a chain of L flops returns each ``scan_in`` bit L cycles later,
-inverted when L is odd. The longest chain loads in 1,465 cycles (14.7 us). ``check_scan.sh``
-shifted 5,600 bits through all 17 chains of the final layout with no error (signoff-09), with both clocks driven from one 100 MHz
-source. No scan DEF is delivered, and the chains can be traced in the netlist from each
-``scan_in`` to its ``scan_out``.
+inverted when L is odd. The longest chains load in 1,465 cycles (14.65 us). ``check_scan.sh``
+shifted 5,600 bits through all 17 chains of the final layout with no error (signoff-09), with both
+clocks driven from one 100 MHz source. No scan DEF is delivered, and the chains can be traced in
+the netlist from each ``scan_in`` to its ``scan_out``.
 
 Supplies
 --------
@@ -269,11 +271,13 @@ Rail     Block's drop         Place                        Left of 3% for you   
                               macro of lane 0
 ======== ==================== ============================ ===================== ==========
 
-These figures are sign-off's static drop on the final layout, with the workload's
-activity and ideal supplies at the 18 M9 pin shapes of each rail.
+These figures are sign-off's static drop on the final layout, with the workload's activity and
+ideal supplies at the 18 M9 pin shapes of each rail.
 
-The workload draws 80.1 mW at SS on the final layout (signoff-09). The memory power in that figure is the specification's estimate of 3 mW for each 256x128
-memory and 1.5 mW for each other memory, so the power and the drop are estimates.
+The workload draws 80.1 mW at SS on the final layout (signoff-09). Of that, 65.3 mW is memory
+power. It is the power that the memories' typical Liberty views give for the workload (38.3 mW),
+plus the specification's estimate of 3 mW for each 256x128 memory and 1.5 mW for each other memory
+(27.0 mW). The power and the drop are therefore estimates.
 
 Approved cells
 --------------
@@ -286,8 +290,8 @@ removed each cell. The flow passes the don't-use list on the command line of eve
 the platform's settings would overwrite it, and adds ``DFFHQx4``, which has no scan twin. Synthesis
 also keeps off the scan flops and clock gates, which only the scan swap and the RTL's own wrappers
 place. The clock trees use LVT buffers only, and the ECO stage swaps any SLVT cell that repair put
-on a clock net to its LVT twin. ``scripts/check_cells.tcl`` then checks the routed database against
-the list, the 25% SLVT share and the clock-cell rule. On the final layout (signoff-09) it found no cell
-outside the list, 6.8% SLVT (9,055 of 134,118 logic cells), and no SLVT cell on any of the 2,267
-clock nets. If you add cells
-around the block, for example port buffers, take them from the same list.
+on a clock net to its LVT twin. In release 1.1 it found none to swap (eco-10).
+``scripts/check_cells.tcl`` then checks the routed database against the list, the 25% SLVT share
+and the clock-cell rule. On the final layout (signoff-09) it found no cell outside the list, 6.8%
+SLVT (9,055 of 134,118 logic cells), and no SLVT cell on any of the 2,267 clock nets. If you add
+cells around the block, for example port buffers, take them from the same list.
