@@ -85,6 +85,7 @@ module kilkee_zenc
 
   // Intake
   logic         intake_grant;
+  logic         config_loaded;
   logic         grant_now;
   logic         grant_set;
   logic         intake_buf;
@@ -343,7 +344,8 @@ module kilkee_zenc
     .error_set         (blk_done && blk_error),
     .block_emitted     (drain_done),
     .block_declined    (blk_done && blk_declined),
-    .last_ratio        (last_ratio)
+    .last_ratio        (last_ratio),
+    .config_loaded     (config_loaded)
   );
 
   // Leave the chains to the flow
@@ -413,8 +415,9 @@ module kilkee_zenc
     end
   end
 
-  // Grant the intake a free set
-  assign grant_now = !intake_grant && hist_ready && !hist_pending && !blk_done
+  // Grant the intake a free set, once the settings of the register bank have
+  // reached the core after its reset
+  assign grant_now = !intake_grant && config_loaded && hist_ready && !hist_pending && !blk_done
                      && (set_state[0] == SET_FREE || set_state[1] == SET_FREE);
   assign grant_set = set_state[0] != SET_FREE;
 
@@ -813,12 +816,14 @@ module kilkee_zenc
         lane_pass[lane] <= '0;
       end else if (lanes_start) begin
         lane_active[lane] <= 1'b1;
-        lane_pass[lane] <= '0;
-      end else if (next_pass) begin
-        lane_pass[lane] <= lane_pass[lane] + 2'd1;
       end else if (lane_done[lane]) begin
+        // Step to the next stream when a pass ends, so that the start of the
+        // next pass, and of the next block's first, reads that stream's layout
         if (lane_pass[lane] == 2'(PASSES - 1)) begin
           lane_active[lane] <= 1'b0;
+          lane_pass[lane] <= '0;
+        end else begin
+          lane_pass[lane] <= lane_pass[lane] + 2'd1;
         end
       end
     end

@@ -27,14 +27,16 @@ module zenc_apb
   input  logic        error_set,
   input  logic        block_emitted,
   input  logic        block_declined,
-  input  logic [7:0]  last_ratio
+  input  logic [7:0]  last_ratio,
+  output logic        config_loaded
 );
 
   // Config transfer word: restart, clear toggle, level, thresholds, minimum, control
   localparam int CONFIG_BITS = 71;
 
-  // Status transfer word: copy request, clear toggle seen, error, ratio, declined, emitted
-  localparam int STATUS_BITS = 43;
+  // Status transfer word: restart answer, copy request, clear toggle seen,
+  // error, ratio, declined, emitted
+  localparam int STATUS_BITS = 44;
 
   // APB domain
   logic                   ready_q;
@@ -51,6 +53,8 @@ module zenc_apb
   logic [CONFIG_BITS-1:0] config_transfer_q;
   logic [2:0]             apb_guard_q;
   logic                   status_ack_q;
+  logic                   status_hold_q;
+  logic                   status_load;
   logic                   status_error_q;
   logic                   status_toggle_q;
   logic                   error_visible;
@@ -82,6 +86,7 @@ module zenc_apb
   logic                   config_ack_q;
   logic                   clear_base_q;
   logic                   clear_base_valid_q;
+  logic                   config_loaded_q;
   logic                   error_q;
   logic [15:0]            emitted_q;
   logic [15:0]            declined_q;
@@ -234,6 +239,19 @@ module zenc_apb
     end
   end
 
+  // Load no status copy after an APB reset until the one that answers the
+  // first config copy, which carries the clear toggle that this side restarted:
+  // a copy sent before it holds the core's older toggle and would hide its error
+  assign status_load = status_capture && (!status_hold_q || (status_transfer_q[43] && !toggle_restart_q));
+
+  always_ff @(posedge apb_pclk) begin
+    if (!apb_reset_n) begin
+      status_hold_q <= 1'b1;
+    end else if (status_load) begin
+      status_hold_q <= 1'b0;
+    end
+  end
+
   always_ff @(posedge apb_pclk) begin
     if (!apb_reset_n) begin
       status_error_q <= 1'b0;
@@ -241,7 +259,7 @@ module zenc_apb
       status_ratio_q <= '0;
       status_declined_q <= '0;
       status_emitted_q <= '0;
-    end else if (status_capture) begin
+    end else if (status_load) begin
       status_toggle_q <= status_transfer_q[41];
       status_error_q <= status_transfer_q[40];
       status_ratio_q <= status_transfer_q[39:32];
@@ -253,7 +271,8 @@ module zenc_apb
   // Select the read value
   // A cleared error reads 0 at once: an error copy that the core sent before
   // it saw the latest clear toggle is not shown.
-  assign copy_pending = copy_wanted_q || config_request_q;
+  // After an APB reset the copy counts as pending until its answer is loaded.
+  assign copy_pending = copy_wanted_q || config_request_q || status_hold_q;
   assign error_visible = status_error_q && status_toggle_q == clear_toggle_q;
 
   always_comb begin
@@ -353,6 +372,17 @@ module zenc_apb
     end
   end
 
+  // Tell the core when the first copy after its reset has been taken
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      config_loaded_q <= 1'b0;
+    end else if (config_capture) begin
+      config_loaded_q <= 1'b1;
+    end
+  end
+
+  assign config_loaded = config_loaded_q;
+
   // Keep the sticky error
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
@@ -408,7 +438,7 @@ module zenc_apb
   // Like the config transfer register, it has no reset.
   always_ff @(posedge clk) begin
     if (status_start) begin
-      status_transfer_q <= {copy_request_q, status_now};
+      status_transfer_q <= {status_resend_q, copy_request_q, status_now};
     end
   end
 

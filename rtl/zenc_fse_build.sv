@@ -870,7 +870,9 @@ module zenc_fse_build
   // Keep the lower cost, with FSE as the fallback when nothing else is possible
   always_ff @(posedge clk) begin
     if (phase == SPREAD) begin
+      // Clear every flag that the first decision step reads
       option_ok <= 1'b0;
+      option_fse <= 1'b0;
       best_valid <= 1'b0;
     end else if (decide_step) begin
       option_ok <= offer_ok && step <= 6'd3;
