@@ -65,7 +65,10 @@
       "+test=apb",
       "+test=backtoback",
       "+test=workload",
-      "+test=paced"
+      "+test=paced",
+      "+test=powerup",
+      "+test=reset_settings",
+      "+test=reset_status"
     ],
     "seconds": 40
   },

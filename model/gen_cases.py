@@ -274,6 +274,8 @@ class CaseWriter:
                                      fail unless the build measured that way equals build
     Z name skip bound model lanes    print FIGURE name, the cycles between out_last words after skip blocks,
                                      and fail above bound (model: the cycle model's figure at these lanes)
+    I                                start the unreset flops of the first table choice at 1
+    J addr count first then          read back to back count times: first, then then, and nothing else
     """
 
     def __init__(self, name, title, bank=None):
@@ -503,6 +505,12 @@ class CaseWriter:
         if len(ratios) == 1:
             self.apb_poll(REG_STATUS, 0xFF00, ratios.pop() << 8)
         self.apb_poll(REG_BLOCKS, 0xFFFFFFFF, (self.declined << 16) | self.emitted)
+
+    def powerup_flops(self):
+        self.lines.append("I")
+
+    def apb_run(self, address, count, first, then):
+        self.lines.append("J %03x %d %08x %08x" % (address, count, first, then))
 
     def check_error(self):
         """Polls the sticky error bit, clears it and reads it back"""
@@ -1071,7 +1079,7 @@ def case_reset_apb(rng):
     writer.sync()
     writer.read_bank()
 
-    # a core reset inside an APB reset: no copy can reach the core, which runs on its reset values
+    # a core reset inside an APB reset: the intake waits for the first copy, which carries the reset values
     writer.apb_write(REG_HUF_MIN, 0x1000)
     writer.apb_write(REG_CTRL, 0xB)
     writer.sync(rewrite=False)
@@ -1441,8 +1449,90 @@ def case_paced(rng):
     return writer
 
 
+def case_lanes_two(rng):
+    writer = CaseWriter("lanes_two", "Huffman blocks for the bench at two lanes, whose passes take streams 1 and 2, "
+                        "then 3 and 4")
+    writer.block(text_source(rng, 100), [], False, expect_decline=False)
+    assert literal_modes(writer.plans[-1]) == (zm.BLOCK_RAW, zm.LIT_RAW)
+    writer.block(text_source(rng, 500), [], False, expect_decline=False)
+    assert literal_modes(writer.plans[-1]) == (zm.BLOCK_COMPRESSED, zm.LIT_HUF_NEW)
+    seen = set()
+    for plan in text_frame(writer, rng, text_source(rng, 5 * 2048), 2048, last=False):
+        seen.add(plan["emitted_literal_mode"])
+    for plan in text_frame(writer, rng, skewed_source(rng, 3 * 4096, list(range(40, 120))), 4096, last=False):
+        seen.add(plan["emitted_literal_mode"])
+    repeated = skewed_source(rng, 3000, list(range(60, 90)))
+    for _ in range(2):
+        writer.block(repeated, [], False, expect_decline=False)
+        seen.add(writer.plans[-1]["emitted_literal_mode"])
+    writer.parsed(rng, text_source(rng, 4096), True)
+    assert {zm.LIT_HUF_NEW, zm.LIT_HUF_REPEAT} <= seen, seen
+    writer.flush()
+    writer.check_status()
+    return writer
+
+
+def case_powerup(rng):
+    writer = CaseWriter("powerup", "the first block with sequences after power-up, with the table choice's "
+                        "unreset flops started at 1")
+    writer.powerup_flops()
+    writer.command("P 800")
+    literals = text_source(rng, 825)
+    sequences = []
+    for index in range(400):
+        literal_length = 7 if index % 25 >= 18 or index == 0 else 0
+        sequences.append((literal_length, 3 + rng.randrange(8), 4 + rng.randrange(4)))
+    writer.block(literals, sequences, False, expect_decline=False)
+    assert writer.plans[-1]["tables"]["ll"][0] == zm.MODE_FSE
+    writer.flush()
+    writer.check_status()
+    return writer
+
+
+def case_reset_settings(rng):
+    writer = CaseWriter("reset_settings", "blocks offered at once after rst_n use the settings of the bank")
+    writer.apb_write(REG_CTRL, 0x0)
+    writer.apb_write(REG_DEPTH_LEVEL, 0x00033333)
+    writer.sync(rewrite=False)
+    for hold in (19, 3, 40):
+        writer.reset("core", wait=0, hold=hold)
+        writer.reference(256, hold)
+        writer.block(b"", [(0, 34, 1), (0, 34, 2), (0, 34, 1), (0, 34, 2), (0, 34, 1)], False,
+                     expect_decline=False)
+        assert writer.plans[-1]["tables"]["of"][0] == zm.MODE_PREDEFINED
+        writer.parsed(rng, text_source(rng, 300))
+        writer.flush()
+        writer.check_status()
+    return writer
+
+
+def case_reset_status(rng):
+    writer = CaseWriter("reset_status", "an APB reset while a block is priced with the error bit set: STATUS "
+                        "shows the error with the ratio")
+    for wait in range(0, 150, 10):
+        writer.block(text_source(rng, 100), [(10, 20, 0), (10, 20, 60)], False, expect_decline=True,
+                     expect_reason="offset")
+        writer.flush()
+        writer.apb_poll(REG_STATUS, STATUS_ERROR, STATUS_ERROR)
+        writer.apb_write(REG_STATUS, STATUS_ERROR)
+        writer.apb_poll(REG_STATUS, STATUS_ERROR | STATUS_PENDING, 0)
+        writer.command("P 200")
+        writer.block(text_source(rng, 100), [(10, 20, 0), (10, 20, 60)], False, expect_decline=True,
+                     expect_reason="offset")
+        writer.flush()
+        writer.apb_poll(REG_STATUS, STATUS_ERROR, STATUS_ERROR)
+        writer.block(b"a" * 377, [], False, expect_decline=False)
+        assert literal_modes(writer.plans[-1]) == (zm.BLOCK_RLE, zm.LIT_RLE)
+        writer.command("X apb %d 0 %03x ffffffff %08x" % (wait, REG_STATUS, STATUS_PENDING))
+        writer.apb_run(REG_STATUS, 60, STATUS_PENDING, (writer.plans[-1]["ratio"] << 8) | STATUS_ERROR)
+        writer.flush()
+        writer.check_status()
+    return writer
+
+
 CASES = [case_modes, case_decline, case_overflow, case_backpressure, case_reset_core, case_reset_apb,
-         case_reset_hist, case_apb, case_backtoback, case_workload, case_paced]
+         case_reset_hist, case_apb, case_backtoback, case_workload, case_paced, case_lanes_two, case_powerup,
+         case_reset_settings, case_reset_status]
 BAD_CASE = "roundtrip_bad"
 
 
@@ -1529,7 +1619,7 @@ def read_frames(path):
             elif kind == "H":
                 assert not blocks, where
                 prefix = reference_prefix(int(fields[1], 16), int(fields[2]))
-            elif kind in ("D", "R", "X", "W", "Q", "U", "P", "F", "T", "Y", "V", "Z", "G", "N", "M"):
+            elif kind in ("D", "R", "X", "W", "Q", "U", "P", "F", "T", "Y", "V", "Z", "G", "N", "M", "I", "J"):
                 pass
             else:
                 raise AssertionError("%s: unknown line" % where)

@@ -174,6 +174,8 @@ module zenc_tb;
   int           apb_accesses = 0;
   int           apb_waits = 0;
   bit           held_valid = 1'b0;
+  bit           lit_ready_seen = 1'b0;
+  bit           seq_ready_seen = 1'b0;
   logic [127:0] held_data;
   logic [4:0]   held_bytes;
   logic         held_last;
@@ -337,7 +339,7 @@ module zenc_tb;
           item_name.push_back("");
           fields = -1;
         end
-        "W", "Q", "U", "P", "T", "Y", "V", "F", "G": begin
+        "W", "Q", "U", "P", "T", "Y", "V", "F", "G", "I", "J": begin
           a = 0;
           b = 0;
           c = 0;
@@ -350,6 +352,8 @@ module zenc_tb;
           if (line[0] == "Y") fields = ($sscanf(line, "Y %d %d", a, b) == 2) ? -1 : 0;
           if (line[0] == "V") fields = ($sscanf(line, "V %d %d", a, b) == 2) ? -1 : 0;
           if (line[0] == "F") fields = -1;
+          if (line[0] == "I") fields = -1;
+          if (line[0] == "J") fields = ($sscanf(line, "J %h %d %h %h", a, b, c, d) == 4) ? -1 : 0;
           if (line[0] == "G") fields = ($sscanf(line, "G %d", a) == 1) ? -1 : 0;
           item_kind.push_back(line[0]);
           item_a.push_back(a);
@@ -432,6 +436,8 @@ module zenc_tb;
     if (!rst_n) begin
       since_release = 0;
       held_valid = 1'b0;
+      lit_ready_seen = 1'b0;
+      seq_ready_seen = 1'b0;
       if (lit_ready || seq_ready || out_valid || mf_valid) begin
         fail($sformatf("stream handshake open while rst_n is low (lit_ready %b seq_ready %b out_valid %b mf_valid %b)",
                        lit_ready, seq_ready, out_valid, mf_valid));
@@ -440,7 +446,15 @@ module zenc_tb;
       if (since_release < 2 && (lit_ready || seq_ready)) begin
         fail($sformatf("intake ready at edge %0d after the release of rst_n", since_release + 1));
       end
-      if (since_release < 1000) since_release = since_release + 1;
+      if (lit_ready && !lit_ready_seen) begin
+        $display("zenc_tb: lit_ready rose at edge %0d after the release of rst_n", since_release + 1);
+        lit_ready_seen = 1'b1;
+      end
+      if (seq_ready && !seq_ready_seen) begin
+        $display("zenc_tb: seq_ready rose at edge %0d after the release of rst_n", since_release + 1);
+        seq_ready_seen = 1'b1;
+      end
+      if (since_release < 100000) since_release = since_release + 1;
 
       // Output held while stalled
       if (held_valid) begin
@@ -857,6 +871,33 @@ module zenc_tb;
         while (expect_word.size() != 0 || sideband_block.size() != 0) @(posedge clk);
       end
       "T": pace = int'(item_a[index]);
+      "I": begin
+        // Start the table choice's unreset flops at 1, as a power-up may leave them
+        dut.u_cost.u_fse.option_fse = 1'b1;
+        dut.u_cost.u_fse.option_cost = 20'd1;
+        dut.u_cost.u_fse.option_mode = 2'd1;
+        $display("[%0d] table choice flops started at 1", cycle);
+      end
+      "J": begin
+        wait (!apb_resetting);
+        doing = $sformatf("reading %03h back to back", item_a[index]);
+        count = 0;
+        polls = 0;
+        repeat (item_b[index]) begin
+          apb_transfer(1'b0, 12'(item_a[index]), '0, 1'b1, rdata, error);
+          if (rdata == 32'(item_d[index])) begin
+            count++;
+          end else if (rdata != 32'(item_c[index]) || count != 0) begin
+            fail($sformatf("APB %03h read %08h in a run that may show only %08h and then %08h", item_a[index],
+                           rdata, item_c[index], item_d[index]));
+          end else begin
+            polls++;
+          end
+        end
+        if (count == 0) fail($sformatf("APB %03h never read %08h in %0d reads", item_a[index], item_d[index], item_b[index]));
+        $display("[%0d] APB %03h read %08h %0d times, then %08h %0d times", cycle, item_a[index], item_c[index], polls,
+                 item_d[index], count);
+      end
       "G": begin
         period = (item_a[index] == 0) ? base_period : real'(item_a[index]) / 1000.0;
         $display("[%0d] clk period now %0.3f ns", cycle, period);

@@ -6,7 +6,8 @@
 set -u
 cd "$(dirname "$0")/.."
 
-TESTS_ALL="modes decline overflow backpressure reset_core reset_apb reset_hist apb backtoback workload paced"
+TESTS_ALL="modes decline overflow backpressure reset_core reset_apb reset_hist apb backtoback workload paced powerup
+reset_settings reset_status lanes_two"
 TESTS="${*:-$TESTS_ALL}"
 BUILD=${BENCH_BUILD:-build/tb}
 PERIOD_NS=1.25
@@ -42,12 +43,42 @@ if [ $? -ne 0 ] || [ ! -x "$BUILD/obj/Vzenc_tb" ]; then
   exit 1
 fi
 
+# Build a copy at two lanes for the tests that run there
+# Its cases carry no latency or interval bound, since those of the other cases are four-lane figures.
+TESTS_TWO_LANES="lanes_two"
+two_lanes=0
+for test in $TESTS; do
+  case " $TESTS_TWO_LANES " in *" $test "*) two_lanes=1 ;; esac
+done
+if [ $two_lanes -eq 1 ]; then
+  rm -rf "$BUILD/rtl_two"
+  mkdir -p "$BUILD/rtl_two"
+  cp "$RTL_DIR"/*.sv "$BUILD/rtl_two/"
+  sed -i 's/parameter int HUF_LANES = 4;/parameter int HUF_LANES = 2;/' "$BUILD/rtl_two/zenc_pkg.sv"
+  if ! grep -q "parameter int HUF_LANES = 2;" "$BUILD/rtl_two/zenc_pkg.sv"; then
+    echo "run_bench: BUILD FAIL, HUF_LANES not found in $RTL_DIR/zenc_pkg.sv"
+    exit 1
+  fi
+  RTL_TWO=$(echo "$RTL" | sed "s|$RTL_DIR/|$BUILD/rtl_two/|g")
+  echo "run_bench: building zenc_tb at two lanes in $BUILD/obj_two"
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+    -j "$JOBS" --top-module zenc_tb -Mdir "$BUILD/obj_two" \
+    $RTL_TWO tb/macros/*.sv $CELLS tb/zenc_tb.sv > "$BUILD/build_two.log" 2>&1
+  if [ $? -ne 0 ] || [ ! -x "$BUILD/obj_two/Vzenc_tb" ]; then
+    tail -30 "$BUILD/build_two.log"
+    echo "run_bench: BUILD FAIL (see $BUILD/build_two.log)"
+    exit 1
+  fi
+fi
+
 # Run each test and print its verdict
 failed=0
 for test in $TESTS; do
   log="$BUILD/$test.log"
+  binary="$BUILD/obj/Vzenc_tb"
+  case " $TESTS_TWO_LANES " in *" $test "*) binary="$BUILD/obj_two/Vzenc_tb" ;; esac
   start=$(date +%s.%N)
-  timeout 120 "$BUILD/obj/Vzenc_tb" "+test=$test" "+period_ns=$PERIOD_NS" > "$log" 2>&1
+  timeout 120 "$binary" "+test=$test" "+period_ns=$PERIOD_NS" > "$log" 2>&1
   status=$?
   seconds=$(echo "$(date +%s.%N) - $start" | bc)
   verdict=$(grep -E "^BENCH (PASS|FAIL)" "$log" | tail -1)

@@ -1,0 +1,78 @@
+rtl-06: two-lane passes, first table choice, settings after rst_n and STATUS after apb_presetn
+=============================================================================================
+
+Cause
+-----
+
+Four faults were reproduced at the ports of the RTL of release 1.1 (commit 1a3f11f).
+
+* At ``HUF_LANES`` = 2 each lane latched the layout of stream ``lane_pass * LANES + lane`` on the
+  edge where it started, and ``lane_pass`` changed on that same edge. Every pass coded the segments
+  of the previous pass, so every Huffman block after the first was corrupt. At four lanes the stream
+  is the lane, which hid it.
+* ``zenc_fse_build`` cleared ``option_ok`` and ``best_valid`` in ``SPREAD`` but not ``option_fse``,
+  which has no reset. The first decision step of the first literal-length table after power-up could
+  then take the power-up ``option_cost`` and ``option_mode`` as the best choice.
+* The core's shadow registers take the register reset values with ``core_reset_n``, and the first
+  copy of the bank lands about 100 core cycles after the release. The intake opened after the
+  64-cycle lane sweep, so a short block taken in between was priced and answered with the reset
+  values.
+* After ``apb_presetn`` the APB side loaded a status copy that the core had sent with its older
+  clear toggle, so ``error_visible`` hid a set error while the ratio showed.
+
+Fix
+---
+
+* ``g_lane`` steps ``lane_pass`` when a pass ends and clears it after the last pass.
+* ``option_fse`` is cleared in ``SPREAD`` with the other two flags.
+* ``zenc_apb`` raises ``config_loaded`` once the first config copy after ``core_reset_n`` is taken,
+  and the top grants the intake only then.
+* The status word gains bit 43, set on the copy that answers a restart copy. After an APB reset the
+  APB side loads no status copy until that one, and STATUS bit 1 stays high until then.
+
+Tests
+-----
+
+Four cases were added to the bench (``model/gen_cases.py`` writes them): ``lanes_two`` runs on a
+copy of the RTL at two lanes that ``tests/run_bench.sh`` builds, ``powerup`` starts the three
+decision flops at 1 through the new case command ``I``, ``reset_settings`` offers a block of no
+literals and five sequences at once after ``rst_n`` pulses of 3, 19 and 40 cycles, and
+``reset_status`` pulses ``apb_presetn`` at 15 points of an RLE block's pricing and reads STATUS back
+to back (case command ``J``). The last three also run in sign-off's bench. Each ran on a copy of
+the RTL of 1a3f11f and on the mended RTL (``tests/run_bench.sh``, Verilator, 1.25 ns clock).
+
+================ ================================================================== ==========
+Case             RTL of 1a3f11f                                                     Mended RTL
+================ ================================================================== ==========
+lanes_two        FAIL output of block 1 differs at beat 0                           PASS
+powerup          FAIL output of block 0 differs at beat 0                           PASS
+reset_settings   FAIL block 0: mf_depth 15, expected one of mask 0008 (model 3)     PASS
+reset_status     FAIL APB 014 read 00000202 in a run that may show only 00000002    PASS
+                 and then 00000201
+================ ================================================================== ==========
+
+On the mended RTL the whole bench passed 15 runs of 15, and ``reset_status`` read 0x00000002 five
+to seven times and then 0x00000201 in each of its 15 runs::
+
+    [1729] APB 014 read 00000002 7 times, then 00000201 53 times
+
+On the mended RTL, 36 runs of ``modes``, ``backtoback`` and ``reset_core`` with random initial
+values (``+verilator+rand+reset+2``, seeds 1 to 12) passed. They were not run on the old RTL, and
+with the table-choice fault seen in 12 power-ups of 1,600, such runs are a weak test of it.
+
+Intake after rst_n
+------------------
+
+The bench now prints the edge at which ``lit_ready`` and ``seq_ready`` first rise after each
+release of ``rst_n``. Over the 15 runs both rose together, at edges 69 to 103 while ``apb_presetn``
+was high (69 where a copy was already on its way when the reset fell, 81 after the release of both
+resets, 96 to 103 otherwise), and at edge 4,052 in ``reset_apb``, where the core reset falls inside
+an APB reset held for 4,000 cycles.
+
+Not checked
+-----------
+
+The two-lane copy runs only ``lanes_two``. The other cases carry four-lane latency and interval
+bounds. Run at two lanes on the mended RTL, ``modes`` stopped at its latency bound at block 40 and
+``workload`` and ``paced`` at their interval bounds, with every block checked before then matching
+the model, and the other eight cases passed.
