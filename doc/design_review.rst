@@ -68,7 +68,7 @@ specification and the test or run that covers it. Bench runs are named as ``+tes
      - minor
      - A registered ``out_ready`` halves the drain rate.
      - ``out_ready`` drives the output register's load enable.
-     - ``workload`` run (one word a cycle)
+     - ``workload`` run (block interval)
    * - R12
      - minor
      - Malformed blocks corrupt buffers silently.
@@ -145,7 +145,7 @@ and D5, and the cases of a second review of the plan added rows D6 to D10.
      - ``decline`` run and the ``repeat-resend`` model test, whose unrestored offsets decode to other bytes
    * - D8
      - minor
-     - At three Huffman lanes one lane encodes two streams, so a 4 KiB block holds the output buffer for about 2,561 cycles against the required 2,389.
+     - At three Huffman lanes one lane encodes two streams, so a 4 KiB block holds the output buffer for up to 2,567 cycles against the required 2,389.
      - ``HUF_LANES`` must be 2 or 4, and the top refuses any other value at elaboration.
      - the RTL with ``tests/cases/huf_lanes_three.patch`` fails elaboration in Yosys and Icarus, and Verilator warns
    * - D9

@@ -129,8 +129,9 @@ Ports (func)                                                                 Dir
 ``scan_out[16]``                                                             out ``apb_pclk`` 3,000
 ============================================================================ === ============ ===========
 
-``out_ready`` drives the load enable of the output register directly, so that the drain sends one
-word a cycle. The 500 ps budget leaves about 700 ps for that enable inside the block.
+``out_ready`` drives the load enable of the output register directly, so that the register can take
+a new word on every edge that the port takes one. The 500 ps budget leaves about 700 ps for that
+enable inside the block.
 
 In shift and capture every port has a budget of 3,000 ps, against ``clk`` for the core-domain ports
 (``rst_n`` included) and against ``apb_pclk`` for the APB ports, ``apb_presetn``, ``scan_in[16]``
@@ -172,7 +173,10 @@ Resets
 
 Each reset port is asserted asynchronously and released through its own two-flop synchronizer,
 which lets the domain out of reset on the second clock edge after release. No port accepts or
-offers a transfer while the logic behind it is in reset.
+offers a transfer while the logic behind it is in reset. You must hold each reset low across at
+least one rising edge of its own clock. A shorter pulse resets the domain on the first edge after
+the release, while ``lit_ready``, ``out_valid`` or ``apb_pready`` can still show 1 from before it,
+so a transfer on that edge is lost.
 
 ``rst_n`` alone
    The whole engine is reset. ``lit_ready``, ``seq_ready``, ``mf_valid`` and ``out_valid`` fall
@@ -180,17 +184,20 @@ offers a transfer while the logic behind it is in reset.
    Blocks in flight are dropped, an output block can end without ``out_last``, and the repeat
    tables are forgotten. A reset between a block's last word and its sideband word leaves no
    sideband word to come. The match finder and the output consumer must therefore restart the
-   frame together with the block. After release the histogram lanes clear their memories for 64
-   cycles, and the first word is accepted about 70 cycles after release. The APB registers keep
-   their values and reach the core again by a copy. ``STATUS`` and ``BLOCKS`` show the core's reset
-   values once the core has sent them.
+   frame together with the block. The APB registers keep their values and reach the core again by a
+   copy. ``lit_ready`` and ``seq_ready`` rise once the histogram lanes have cleared their memories
+   (64 cycles) and the core has taken that copy, so every block after release uses the bank's
+   settings. The interface document gives the cycles under Where requests meet. While
+   ``apb_presetn`` is low no copy can come, and the intake opens only after its release. ``STATUS`` and ``BLOCKS`` show the
+   core's reset values once the core has sent them.
 
 ``apb_presetn`` alone
    ``apb_pready`` falls with ``apb_presetn``. Traffic goes on with the core's shadow registers. After
    release the register bank holds its reset values, and a copy brings them to the core, so the
    core then runs with the default settings until you write the registers again. An access in the
    first cycle after release completes, with ``apb_pready`` low for about three cycles. ``STATUS``
-   and ``BLOCKS`` read zero until the core has sent its unchanged values again.
+   and ``BLOCKS`` read zero, but for the copy-pending bit of ``STATUS``, until the core has sent its
+   unchanged values again.
 
 In ``scan_mode`` the reset synchronizers are bypassed and each reset port drives its domain
 directly, so you must hold both resets high while the chains shift.

@@ -13,9 +13,11 @@ Ports
 Port             Dir   Width   Clock     Meaning
 ================ ===== ======= ========= ===================================================
 clk              in    1                 core clock, 800 MHz
-rst_n            in    1                 core reset, active low, asynchronous assertion
+rst_n            in    1                 core reset, active low, asynchronous assertion, held
+                                         low across at least one rising edge of clk
 apb_pclk         in    1                 APB clock, 100 MHz, asynchronous to clk
-apb_presetn      in    1                 APB reset, active low
+apb_presetn      in    1                 APB reset, active low, held low across at least one
+                                         rising edge of apb_pclk
 lit_valid        in    1       clk       literal word offered
 lit_ready        out   1       clk       literal word taken when both are high
 lit_data         in    128     clk       literal bytes, byte k at [8k+7:8k]
@@ -47,15 +49,19 @@ scan_in          in    17                chain inputs, 16 in the clk domain and 
 scan_out         out   17                chain outputs
 ================ ===== ======= ========= ===================================================
 
-The sequence and descriptor words are given in the specification's block protocol section. A word
-of an output block is sent every cycle that ``out_ready`` is high, so a drain is not slowed by the
-port.
+The sequence and descriptor words are given in the specification's block protocol section. While
+``out_valid`` is high, ``out_valid`` and the word hold until ``out_ready`` takes it. With
+``out_ready`` high, the words of a block leave one a cycle, except that ``out_valid`` can be low
+for one cycle where a section of the block (the tree description, the jump table, a Huffman stream
+or raw literals) ends in a partial word. That happens at most six times a block, and a Raw_Block
+leaves without a gap.
 
 Registers
 ---------
 
-All registers are 32 bits wide. An access to an unmapped address completes with ``apb_pslverr``
-high, reads zero and writes nothing.
+All registers are 32 bits wide. Bits outside the listed fields read as zero, and writes to them are
+ignored. An access to an unmapped address completes with ``apb_pslverr`` high, reads zero and
+writes nothing.
 
 ====== ============== ======== ============ =================================================
 Offset Name           Access   Reset        Fields
@@ -73,13 +79,13 @@ Offset Name           Access   Reset        Fields
 
 The search depth is ``d[k]``, where k is the number of thresholds that the ratio reaches or
 exceeds. The configuration reaches the core by a copy. A write to CTRL, HUF_MIN, DEPTH_THRESH or
-DEPTH_LEVEL starts a copy, and STATUS bit 1 is high until it ends (some tens of core cycles).
-The cost estimator samples the configuration when a build starts, and the input unit samples it
-when it sends a sideband word, so a block is never priced with a mix of old and new settings.
-STATUS and BLOCKS are copies of core counters that are renewed whenever they change, and after
-every release of either reset. After ``rst_n`` they show the core's reset values. After
-``apb_presetn`` they read zero until the first copy has reached the core, which then sends its
-unchanged error bit, ratio and counts again.
+DEPTH_LEVEL, or a write of 1 to STATUS bit 0, starts a copy, and STATUS bit 1 is high until it ends
+(some tens of core cycles). The cost estimator samples the configuration when a build starts, and
+the input unit samples it when it sends a sideband word, so a block is never priced with a mix of
+old and new settings. STATUS and BLOCKS are copies of core counters that are renewed whenever they
+change, and after every release of either reset. After ``rst_n`` they show the core's reset values.
+After ``apb_presetn`` they read zero but for STATUS bit 1, which is high, until the first copy has
+reached the core and the core has sent its unchanged error bit, ratio and counts back.
 
 Where requests meet
 -------------------
@@ -104,6 +110,12 @@ APB write while a copy is pending           The write lands in the bank at once.
                                             the latest bank. No write waits.
 Status changes while a status copy runs     Another status copy follows. Reads show the last
                                             completed copy.
+Write of 1 to STATUS bit 0 while a          The write takes effect when its copy reaches the
+malformed block sets the error bit          core. An error that the core sets before then is
+                                            cleared with it, and one that it sets in the same
+                                            cycle or later stays. Two such writes that fall
+                                            while an earlier copy is pending cancel each other,
+                                            so wait for STATUS bit 1 to read 0 between them.
 Declined block and its resend               Nothing is emitted for the declined block, its
                                             buffers are freed and the resend is an ordinary
                                             block. Repeat tables are those of the last emitted
@@ -113,18 +125,23 @@ Declined block and its resend               Nothing is emitted for the declined 
 rst_n in mid-traffic                        Valid and ready outputs fall with rst_n. Every
                                             block in flight is dropped, an output block may end
                                             without out_last, and the next block starts a new
-                                            frame with no repeat tables. The first accepted
-                                            word after release comes once the lanes have swept
-                                            (about 70 cycles). The APB registers keep their
-                                            values and reach the core again by a copy. STATUS
-                                            and BLOCKS show the reset values once the core has
-                                            sent them.
+                                            frame with no repeat tables. The APB registers
+                                            keep their values and reach the core again by a
+                                            copy. lit_ready and seq_ready rise only once that
+                                            copy has been taken, 69 to 103 cycles after release
+                                            at the rated clocks with apb_presetn high (bench,
+                                            run rtl-06), so every block after release uses the
+                                            bank's settings.
+                                            STATUS and BLOCKS show the reset values once the
+                                            core has sent them.
 apb_presetn in mid-traffic                  apb_pready falls with apb_presetn. Traffic goes on
                                             with the core's shadow registers. After release
                                             the bank holds its reset values, and a copy brings
                                             them to the core. An access in the first cycle
                                             after release completes, with ``apb_pready`` low
                                             for about three cycles.
+apb_presetn during an APB transfer          You must assert apb_presetn only between APB
+                                            transfers.
 apb_presetn during a pending copy           The core takes the copy whole or not at all, so
                                             until the release it builds with its old settings
                                             or the written ones, never with reset values or a

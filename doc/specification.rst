@@ -87,12 +87,14 @@ literal         byte k at ``lit_data[8k+7:8k]``
 
 The offset value is the Zstandard offset value (1 to 3 repeat offsets, otherwise offset + 3). The
 match finder keeps the repeat-offset history, and the encoder never reads it. When both streams of
-block N have ended, the input unit sends exactly one sideband word for block N within a few cycles.
-The match finder starts block N+1 only after that word, so output order equals input order.
+block N have ended, the input unit sends exactly one sideband word for block N. ``mf_valid`` is high
+at most 15 cycles after the cycle in which the later stream's last word is taken. The match finder
+starts block N+1 only after that word, so output order equals input order.
 
 * ``mf_raw`` = 0 accepts block N. ``mf_depth`` is the search depth for the next block.
-* ``mf_raw`` = 1 declines block N. Nothing is emitted for it and its buffers are freed. You must send
-  block N again as literals only, with no sequences, as the next block.
+* ``mf_raw`` = 1 declines block N. Nothing is emitted for it and its buffers are freed, and
+  ``mf_depth`` has no meaning. You must send block N again as literals only, with no sequences, as
+  the next block.
 
 The decoder never sees the sequences of a declined block. Before you resend it, you must therefore
 set the three repeat offsets back to their values before block N. The resend carries no sequences
@@ -131,7 +133,8 @@ build        reads and clears the lanes, builds the Huffman code and the LL,   6
              OF, ML and weight FSE tables, prices and chooses
 encode       loads the code copies and the tree description, four Huffman     256 + 1,024
              lanes and the sequence encoder write the output buffer
-drain        header from flops, then the regions through a 16-byte aligner    up to 257
+drain        header from flops, then the regions through a 16-byte aligner    up to 263 (257 words
+                                                                              and 6 idle cycles)
 ============ ================================================================ ===================
 
 The build budget is 1,000 cycles. The worst case is 645 cycles, for a block that holds all 256 byte
@@ -142,10 +145,10 @@ block, 2,048 at four lanes.
 
 ``HUF_LANES`` must be 2 or 4, because the lanes share the four streams evenly. At three lanes one
 lane would encode two streams of 1,024 literals, so the output buffer would be held for 2,304 cycles
-of load and encode and up to 257 of drain, more than the required 2,389 cycles. The top refuses any
-other value at elaboration. The cycle model gives 1,453 cycles for literal-only 4 KiB blocks from a
-full-rate source and 1,889 cycles when each block takes 1,816 cycles to deliver. That delivery
-bound is stated in the integration notes.
+of load and encode and up to 263 of drain (2,567 in all), more than the required 2,389 cycles. The
+top refuses any other value at elaboration. The cycle model gives 1,453 cycles for literal-only
+4 KiB blocks from a full-rate source and 1,889 cycles when each block takes 1,816 cycles to deliver.
+That delivery bound is stated in the integration notes.
 
 Build timing
 ~~~~~~~~~~~~
@@ -176,10 +179,12 @@ A block with at most one distinct literal takes only the first Huffman step. For
 with sequences whose Huffman path is the shorter builds in 1 + 567 + 17 = 585 cycles, and an empty
 block in 1 + 73 + 17 = 91.
 
-When a block finds the pipeline empty, its build starts the cycle after its sideband word. For the
-blocks below, the encode and the drain then take a fixed number of cycles as well, so the first
-output word comes exactly this many cycles after the sideband word (b is the build, n the number of
-sequences).
+A block finds the pipeline empty when every earlier accepted block has sent its last output word
+before this block's sideband word, and ``out_ready`` stays high. Its build then starts the cycle
+after its sideband word. For the blocks below, the encode and the drain then take a fixed number of
+cycles as well, so the first output word comes exactly this many cycles after the sideband word (b
+is the build, n the number of sequences). The figure counts from the cycle with ``mf_valid`` high
+to the first cycle with ``out_valid`` high.
 
 ============================================================================ ========================
 Block (literal mode as priced, no fallback)                                  First output word
@@ -192,11 +197,10 @@ Compressed_Block with at least 16 raw literals and no table in FSE mode      b +
                                                                              number of words
 ============================================================================ ========================
 
-The testbench checks this figure for every such block that its cases send into an empty pipeline
-with ``out_ready`` held high, and fails on any difference. The model also matched the start and end
-of the build inside the RTL on all 347 builds of the 11 bench runs, read with a probe that is not
-part of the bench. For other blocks, and for the encode and drain stages, the cycle model gives
-estimates only.
+The testbench checks this figure for every such block that its cases send into an empty pipeline,
+and fails on any difference. The model also matched the start and end of the build inside the RTL
+on all 347 builds of the 11 bench runs, read with a probe that is not part of the bench. For other
+blocks, and for the encode and drain stages, the cycle model gives estimates only.
 
 The output buffer is laid out per block in words of 16 bytes. Words 0 to 7 hold the tree
 description. The sequence section takes the top words, as many as its bound needs. The four Huffman
@@ -257,10 +261,11 @@ shift      1           1          10 ns      10 ns
 capture    1           0          10 ns      10 ns
 ========== =========== ========== ========== ============
 
-``clk`` and ``apb_pclk`` are asynchronous. The timing targets are the slow corner (SS, 0.63 V,
-100 C) for setup, the slow and fast corners for hold, 5% OCV, 40 ps of setup uncertainty and
-10 ps of hold uncertainty. A register path has 1,210 ps after uncertainty. Synthesis and placement
-keep 20 ps more for the scan-flop swap.
+``clk`` and ``apb_pclk`` are asynchronous. Only the clock periods in the table above are supported,
+because the guards of the register crossing below are counted in cycles of each clock. The timing
+targets are the slow corner (SS, 0.63 V, 100 C) for setup, the slow and fast corners for hold, 5%
+OCV, 40 ps of setup uncertainty and 10 ps of hold uncertainty. A register path has 1,210 ps after
+uncertainty. Synthesis and placement keep 20 ps more for the scan-flop swap.
 
 Each reset has its own synchronizer with asynchronous assertion and synchronous release. All other
 flops have synchronous resets, because no ASAP7 scan flop has an asynchronous one. In scan mode the
@@ -270,8 +275,9 @@ synchronizer outputs are bypassed by the reset ports.
   ``out_valid`` are low from the moment ``rst_n`` falls, not from the next edge, so no transfer
   completes on the edge that resets the logic behind it. The APB side keeps its registers. After
   release the histogram lanes sweep for 64 cycles, the core requests a fresh copy of the register
-  bank, and the next block starts a new frame. The core also sends its status, so ``STATUS`` and
-  ``BLOCKS`` show the core's reset values.
+  bank, and the next block starts a new frame. The intake opens only once the core has taken that
+  copy, so every block after release uses the bank's settings. The core also sends its status, so
+  ``STATUS`` and ``BLOCKS`` show the core's reset values.
 * While ``apb_presetn`` alone is low, ``apb_pready`` is low, the core keeps its shadow registers and
   traffic goes on. After release the bank holds its reset values, and a copy brings them to the core.
   The core answers that first copy by sending its status again, so the error bit and the counts
