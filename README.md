@@ -121,7 +121,7 @@ release 1.0, so the project's own scripts do; each of the first four stands as a
 | Check | Script | Seen to fail on |
 |---|---|---|
 | Scan shift through all 17 chains | `scripts/check_scan.sh` | `SCAN_SKEW=1`, which expects every chain one flop longer |
-| No unknown control output after reset (Icarus, four-state) | `scripts/check_xprop.sh` | `tests/faults/xprop_unreset.patch` |
+| No unknown control output after reset (Icarus, four-state), over 11 blocks of every literal and sequence table mode compared with the model, on the RTL and on its Yosys netlist of muxes and flops, in which an unknown condition reaches the outputs | `scripts/check_xprop.sh` | `tests/faults/xprop_unreset.patch` (both forms) |
 | Approved cells, SLVT share and LVT clock cells on the routed database | `scripts/check_cells.tcl` | `tests/cases/cells_bad.def` |
 | Floorplan targets: utilization, aspect 1.4:1, pin sides and order, macro orientation, routing layers, power on M8 and M9 only, scan chains | `scripts/check_floorplan.tcl` | `tests/faults/floorplan_fault.tcl` (a moved macro, a moved pin, a broken chain, a signal wire on M8) |
 | `HUF_LANES` only 2 or 4 | `scripts/check_lanes.sh` | `tests/cases/huf_lanes_three.patch` |
