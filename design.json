@@ -66,9 +66,7 @@
       "+test=backtoback",
       "+test=workload",
       "+test=paced",
-      "+test=powerup",
-      "+test=reset_settings",
-      "+test=reset_status"
+      "+test=reset_copy"
     ],
     "seconds": 40
   },

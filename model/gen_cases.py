@@ -274,7 +274,6 @@ class CaseWriter:
                                      fail unless the build measured that way equals build
     Z name skip bound model lanes    print FIGURE name, the cycles between out_last words after skip blocks,
                                      and fail above bound (model: the cycle model's figure at these lanes)
-    I                                start the unreset flops of the first table choice at 1
     J addr count first then          read back to back count times: first, then then, and nothing else
     """
 
@@ -505,9 +504,6 @@ class CaseWriter:
         if len(ratios) == 1:
             self.apb_poll(REG_STATUS, 0xFF00, ratios.pop() << 8)
         self.apb_poll(REG_BLOCKS, 0xFFFFFFFF, (self.declined << 16) | self.emitted)
-
-    def powerup_flops(self):
-        self.lines.append("I")
 
     def apb_run(self, address, count, first, then):
         self.lines.append("J %03x %d %08x %08x" % (address, count, first, then))
@@ -1472,25 +1468,17 @@ def case_lanes_two(rng):
     return writer
 
 
-def case_powerup(rng):
-    writer = CaseWriter("powerup", "the first block with sequences after power-up, with the table choice's "
-                        "unreset flops started at 1")
-    writer.powerup_flops()
-    writer.command("P 800")
-    literals = text_source(rng, 825)
-    sequences = []
-    for index in range(400):
-        literal_length = 7 if index % 25 >= 18 or index == 0 else 0
-        sequences.append((literal_length, 3 + rng.randrange(8), 4 + rng.randrange(4)))
-    writer.block(literals, sequences, False, expect_decline=False)
-    assert writer.plans[-1]["tables"]["ll"][0] == zm.MODE_FSE
-    writer.flush()
-    writer.check_status()
+def case_reset_copy(rng):
+    writer = CaseWriter("reset_copy", "blocks offered at once after rst_n use the settings of the bank, and "
+                        "STATUS after apb_presetn shows the error with the ratio")
+    settings_after_core_reset(writer, rng)
+    status_after_apb_reset(writer, rng)
     return writer
 
 
-def case_reset_settings(rng):
-    writer = CaseWriter("reset_settings", "blocks offered at once after rst_n use the settings of the bank")
+def settings_after_core_reset(writer, rng):
+    """Blocks of no literals and five sequences offered at once after rst_n pulses, with CTRL 0 and
+    DEPTH_LEVEL 0x00033333 in the bank: the reset values would give another depth and offset table"""
     writer.apb_write(REG_CTRL, 0x0)
     writer.apb_write(REG_DEPTH_LEVEL, 0x00033333)
     writer.sync(rewrite=False)
@@ -1503,12 +1491,14 @@ def case_reset_settings(rng):
         writer.parsed(rng, text_source(rng, 300))
         writer.flush()
         writer.check_status()
-    return writer
 
 
-def case_reset_status(rng):
-    writer = CaseWriter("reset_status", "an APB reset while a block is priced with the error bit set: STATUS "
-                        "shows the error with the ratio")
+def status_after_apb_reset(writer, rng):
+    """APB resets at 15 points of an RLE block's pricing with the error bit set, and STATUS read back
+    to back after each"""
+    writer.apb_write(REG_CTRL, RESET_BANK[REG_CTRL])
+    writer.apb_write(REG_DEPTH_LEVEL, RESET_BANK[REG_DEPTH_LEVEL])
+    writer.sync(rewrite=False)
     for wait in range(0, 150, 10):
         writer.block(text_source(rng, 100), [(10, 20, 0), (10, 20, 60)], False, expect_decline=True,
                      expect_reason="offset")
@@ -1527,12 +1517,11 @@ def case_reset_status(rng):
         writer.apb_run(REG_STATUS, 60, STATUS_PENDING, (writer.plans[-1]["ratio"] << 8) | STATUS_ERROR)
         writer.flush()
         writer.check_status()
-    return writer
 
 
 CASES = [case_modes, case_decline, case_overflow, case_backpressure, case_reset_core, case_reset_apb,
-         case_reset_hist, case_apb, case_backtoback, case_workload, case_paced, case_lanes_two, case_powerup,
-         case_reset_settings, case_reset_status]
+         case_reset_hist, case_apb, case_backtoback, case_workload, case_paced, case_lanes_two,
+         case_reset_copy]
 BAD_CASE = "roundtrip_bad"
 
 
@@ -1619,7 +1608,7 @@ def read_frames(path):
             elif kind == "H":
                 assert not blocks, where
                 prefix = reference_prefix(int(fields[1], 16), int(fields[2]))
-            elif kind in ("D", "R", "X", "W", "Q", "U", "P", "F", "T", "Y", "V", "Z", "G", "N", "M", "I", "J"):
+            elif kind in ("D", "R", "X", "W", "Q", "U", "P", "F", "T", "Y", "V", "Z", "G", "N", "M", "J"):
                 pass
             else:
                 raise AssertionError("%s: unknown line" % where)

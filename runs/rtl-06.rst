@@ -33,38 +33,42 @@ Fix
 Tests
 -----
 
-Four cases were added to the bench (``model/gen_cases.py`` writes them): ``lanes_two`` runs on a
-copy of the RTL at two lanes that ``tests/run_bench.sh`` builds, ``powerup`` starts the three
-decision flops at 1 through the new case command ``I``, ``reset_settings`` offers a block of no
-literals and five sequences at once after ``rst_n`` pulses of 3, 19 and 40 cycles, and
-``reset_status`` pulses ``apb_presetn`` at 15 points of an RLE block's pricing and reads STATUS back
-to back (case command ``J``). The last three also run in sign-off's bench. Each ran on a copy of
-the RTL of 1a3f11f and on the mended RTL (``tests/run_bench.sh``, Verilator, 1.25 ns clock).
+Two cases were added to the bench (``model/gen_cases.py`` writes them). ``lanes_two`` runs on a
+copy of the RTL at two lanes that ``tests/run_bench.sh`` builds. ``reset_copy`` offers a block of
+no literals and five sequences at once after ``rst_n`` pulses of 3, 19 and 40 cycles, with CTRL 0
+and DEPTH_LEVEL 0x00033333 in the bank, and then pulses ``apb_presetn`` at 15 points of an RLE
+block's pricing with the error bit set and reads STATUS back to back (new case command ``J``: the
+first value, then the second, and nothing else). ``reset_copy`` also runs in sign-off's bench. The
+test of the table-choice fault is the four-state reset check in its netlist form (xcheck-01). Each
+case ran on a copy of the RTL of 1a3f11f and on the mended RTL (``tests/run_bench.sh``, Verilator,
+1.25 ns clock). The STATUS part of ``reset_copy`` was also run alone, since on the old RTL the case
+stops in its first part.
 
-================ ================================================================== ==========
-Case             RTL of 1a3f11f                                                     Mended RTL
-================ ================================================================== ==========
-lanes_two        FAIL output of block 1 differs at beat 0                           PASS
-powerup          FAIL output of block 0 differs at beat 0                           PASS
-reset_settings   FAIL block 0: mf_depth 15, expected one of mask 0008 (model 3)     PASS
-reset_status     FAIL APB 014 read 00000202 in a run that may show only 00000002    PASS
-                 and then 00000201
-================ ================================================================== ==========
+========================= ================================================================== ==========
+Case                      RTL of 1a3f11f                                                     Mended RTL
+========================= ================================================================== ==========
+lanes_two                 FAIL output of block 1 differs at beat 0                           PASS
+reset_copy                FAIL block 0: mf_depth 15, expected one of mask 0008 (model 3)     PASS
+reset_copy, STATUS part   FAIL APB 014 read 00000202 in a run that may show only 00000002    PASS
+                          and then 00000201
+========================= ================================================================== ==========
 
-On the mended RTL the whole bench passed 15 runs of 15, and ``reset_status`` read 0x00000002 five
-to seven times and then 0x00000201 in each of its 15 runs::
+A first version of the tests had a ``powerup`` case, which started the three decision flops at 1
+from the testbench and failed on the old RTL (output of block 0 differs at beat 0) and passed on
+the mended one. It was removed, with its case command, because sign-off's ``design`` check fails a
+bench that reaches inside the design and allows at most 12 bench runs. The two reset cases of that
+version were merged into ``reset_copy`` for the same limit.
+
+On the mended RTL the whole bench passed 13 runs of 13, and the STATUS part of ``reset_copy`` read
+0x00000002 five to seven times and then 0x00000201 in each of its 15 resets::
 
     [1729] APB 014 read 00000002 7 times, then 00000201 53 times
-
-On the mended RTL, 36 runs of ``modes``, ``backtoback`` and ``reset_core`` with random initial
-values (``+verilator+rand+reset+2``, seeds 1 to 12) passed. They were not run on the old RTL, and
-with the table-choice fault seen in 12 power-ups of 1,600, such runs are a weak test of it.
 
 Intake after rst_n
 ------------------
 
 The bench now prints the edge at which ``lit_ready`` and ``seq_ready`` first rise after each
-release of ``rst_n``. Over the 15 runs both rose together, at edges 69 to 103 while ``apb_presetn``
+release of ``rst_n``. Over the 13 runs of the bench both rose together, at edges 69 to 103 while ``apb_presetn``
 was high (69 where a copy was already on its way when the reset fell, 81 after the release of both
 resets, 96 to 103 otherwise), and at edge 4,052 in ``reset_apb``, where the core reset falls inside
 an APB reset held for 4,000 cycles.

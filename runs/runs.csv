@@ -112,5 +112,5 @@ eco_setup-04,0c0d0a2,setup ECO of the closing run,14.6,0,,,,,134118,applied eco-
 signoff-09,0c0d0a2,closing sign-off of the final layout,14.6,0,3.6,,0,19113,134118,make signoff SIGNOFF_FLAGS=--record 09:07 to 09:48 (signoff run about 25 min): SIGNOFF PASS with 28 passed; port skew 48.9 ps SS; clock slew 47.8 ps TT; IR 1.75% VDD and 1.66% VSS; 80.1 mW; wire 743946 um; own checks pass (SLVT 9055 of 134118; floorplan 100 of 100; 5600 scan bits)
 views-03,0c0d0a2,hand-off views of the final layout,,,,,,,,make views from signoff-09's final layout: GDS 169786054 bytes; LEF; Liberty at SS and FF; netlist; SPEF; SDC of func shift and capture; pin table doc/integration_pins.inc (466 pins on 33 ports and 36 supply straps)
 signoff-10,3541402,release bars on the final layout of signoff-09,14.6,0,3.6,,0,19113,134118,signoff run --release -j 8 --out build/signoff/release 09:51 to 10:19: SIGNOFF PASS with 29 passed (record 20 of 20 against signoff-09's figures); report.json release true
-rtl-06,working tree after ed56253,RTL mends and their bench cases,,,,,,,,tests/run_bench.sh: lanes_two (two lanes) powerup reset_settings and reset_status fail on the RTL of 1a3f11f and pass on the mended RTL; whole bench 15 of 15; lit_ready and seq_ready first rise 69 to 103 edges after the release of rst_n with apb_presetn high
+rtl-06,working tree after ed56253,RTL mends and their bench cases,,,,,,,,tests/run_bench.sh: lanes_two (two lanes) and reset_copy fail on the RTL of 1a3f11f and pass on the mended RTL; whole bench 13 of 13; lit_ready and seq_ready first rise 69 to 103 edges after the release of rst_n with apb_presetn high; the table-choice test is xcheck-01
 xcheck-01,working tree after 7b00682,four-state reset check,,,,,,,,scripts/check_xprop.sh in Icarus 13.0 on the RTL and on the Yosys 0.69 netlist of scripts/xcheck_netlist.tcl (proc flatten memory_map pmuxtree): 11 blocks of every literal and sequence table mode after a reset from unknown state; no unknown output in 7330 cycles and 240 output words equal to the model in both forms on the RTL of ed56253; with zenc_fse_build.sv of 1a3f11f the RTL form passes and the netlist form fails (mf_depth x at cycle 1451 from the unreset option_fse); xprop_unreset.patch rejected by both at cycle 2 (out_valid x); 29 s a run and 53 s for make xcheck

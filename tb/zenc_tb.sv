@@ -339,7 +339,7 @@ module zenc_tb;
           item_name.push_back("");
           fields = -1;
         end
-        "W", "Q", "U", "P", "T", "Y", "V", "F", "G", "I", "J": begin
+        "W", "Q", "U", "P", "T", "Y", "V", "F", "G", "J": begin
           a = 0;
           b = 0;
           c = 0;
@@ -352,7 +352,6 @@ module zenc_tb;
           if (line[0] == "Y") fields = ($sscanf(line, "Y %d %d", a, b) == 2) ? -1 : 0;
           if (line[0] == "V") fields = ($sscanf(line, "V %d %d", a, b) == 2) ? -1 : 0;
           if (line[0] == "F") fields = -1;
-          if (line[0] == "I") fields = -1;
           if (line[0] == "J") fields = ($sscanf(line, "J %h %d %h %h", a, b, c, d) == 4) ? -1 : 0;
           if (line[0] == "G") fields = ($sscanf(line, "G %d", a) == 1) ? -1 : 0;
           item_kind.push_back(line[0]);
@@ -871,13 +870,6 @@ module zenc_tb;
         while (expect_word.size() != 0 || sideband_block.size() != 0) @(posedge clk);
       end
       "T": pace = int'(item_a[index]);
-      "I": begin
-        // Start the table choice's unreset flops at 1, as a power-up may leave them
-        dut.u_cost.u_fse.option_fse = 1'b1;
-        dut.u_cost.u_fse.option_cost = 20'd1;
-        dut.u_cost.u_fse.option_mode = 2'd1;
-        $display("[%0d] table choice flops started at 1", cycle);
-      end
       "J": begin
         wait (!apb_resetting);
         doing = $sformatf("reading %03h back to back", item_a[index]);

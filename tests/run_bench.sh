@@ -6,8 +6,8 @@
 set -u
 cd "$(dirname "$0")/.."
 
-TESTS_ALL="modes decline overflow backpressure reset_core reset_apb reset_hist apb backtoback workload paced powerup
-reset_settings reset_status lanes_two"
+TESTS_ALL="modes decline overflow backpressure reset_core reset_apb reset_hist apb backtoback workload paced reset_copy
+lanes_two"
 TESTS="${*:-$TESTS_ALL}"
 BUILD=${BENCH_BUILD:-build/tb}
 PERIOD_NS=1.25
