@@ -187,7 +187,7 @@ below, which no proof backs.
      - ``zenc_huf_lane.sv`` line 273, ``g_lane[3].u_lane``: ``!code_arriving`` stuck at 1 in ``take_mark``
      - Survives. An early end mark needs a gap before the lane's last symbol, which only a one-symbol last word arriving late can give. Lane 3 starts at byte 15 of a word only for segments of 5 modulo 16, and every such segment of a Huffman block fetches its last word in time.
    * - 94 (control)
-     - ``kilkee_zenc.sv`` line 484: ``intake_buf`` stuck at 0 in set 0's load of ``set_extra_bits``
+     - ``kilkee_zenc.sv`` line 487: ``intake_buf`` stuck at 0 in set 0's load of ``set_extra_bits``
      - Survives. Set 0's register is then loaded at the end of every intake, of either set, and the cost estimator reads it only when a set-0 block starts its build. No other intake can end in between, because an accepted block holds the histogram lanes until its build has read them, and a declined block has no build.
    * - 98 (control)
      - ``zenc_huf_lane.sv`` line 258, ``g_lane[1].u_lane``: ``code_arriving`` stuck at 1 in the load of code-queue entry 2

@@ -1473,6 +1473,7 @@ def case_reset_copy(rng):
                         "STATUS after apb_presetn shows the error with the ratio")
     settings_after_core_reset(writer, rng)
     status_after_apb_reset(writer, rng)
+    settings_in_one_copy(writer, rng)
     return writer
 
 
@@ -1517,6 +1518,38 @@ def status_after_apb_reset(writer, rng):
         writer.apb_run(REG_STATUS, 60, STATUS_PENDING, (writer.plans[-1]["ratio"] << 8) | STATUS_ERROR)
         writer.flush()
         writer.check_status()
+
+
+def settings_in_one_copy(writer, rng):
+    """Blocks built while one copy brings a new HUF_MIN and a new CTRL together. rst_n holds the copy
+    of a DEPTH_THRESH write pending while both writes land, so the next copy carries both, and the
+    sequence count moves the build start across that copy's arrival a cycle at a time. Either whole
+    bank gives raw literals, while the new HUF_MIN with the old CTRL would give Huffman literals"""
+    old_bank = {REG_CTRL: 0xF, REG_HUF_MIN: 0x1000}
+    new_bank = {REG_CTRL: 0xE, REG_HUF_MIN: 0x40}
+    for address in (REG_HUF_MIN, REG_CTRL):
+        writer.apb_write(address, old_bank[address])
+    writer.sync(rewrite=False)
+    literals = skewed_source(rng, 100, list(b"abc"))
+    mixed = dict(bank_config(writer.bank), huf_min=new_bank[REG_HUF_MIN])
+    for count in range(8, 96):
+        sequences = [(1, 40 if index % 3 else 43, 4 + index % 5) for index in range(count)]
+        writer.reset("core", wait=0, hold=300)
+        writer.lines.append("W %03x %08x 0" % (REG_DEPTH_THRESH, writer.bank[REG_DEPTH_THRESH]))
+        for address in (REG_HUF_MIN, REG_CTRL):
+            writer.lines.append("W %03x %08x 0" % (address, new_bank[address]))
+            writer.bank[address] = new_bank[address]
+        writer.allow(bank_config(writer.bank))
+        writer.block(literals, sequences, False, expect_decline=False)
+        assert writer.plans[-1]["literal_mode"] == zm.LIT_RAW
+        other = zm.Encoder(mixed).build(literals, sequences, False)
+        assert other["literal_mode"] != zm.LIT_RAW
+        writer.flush()
+        writer.sync(rewrite=False)
+        for address in (REG_CTRL, REG_HUF_MIN):
+            writer.apb_write(address, old_bank[address])
+        writer.sync(rewrite=False)
+    writer.check_status()
 
 
 CASES = [case_modes, case_decline, case_overflow, case_backpressure, case_reset_core, case_reset_apb,

@@ -64,6 +64,23 @@ On the mended RTL the whole bench passed 13 runs of 13, and the STATUS part of `
 
     [1729] APB 014 read 00000002 7 times, then 00000201 53 times
 
+Mutants
+-------
+
+On the mended RTL with the first version of ``reset_copy``, ``signoff run --only
+lock,design,bench,mutants`` caught 15 of the 20 control mutants. The new survivor, 105, inverts
+``config_capture`` in the load of ``shadow_huf_min_q``, so that the shadow follows the transfer
+register and the core sees a new HUF_MIN a few cycles before the rest of its copy. Before the mend
+it also gave blocks after ``rst_n`` the bank's HUF_MIN in place of the reset value, which the
+intake now never lets a block see. ``reset_copy`` gained a third part: ``rst_n`` holds the copy of
+a DEPTH_THRESH write pending while HUF_MIN and CTRL are written, so the next copy carries both, and
+88 blocks with 8 to 95 sequences move their build start across that copy's arrival a cycle at a
+time. Either whole bank gives raw literals, and the new HUF_MIN with the old CTRL gives Huffman
+literals. On a copy of the RTL with the mutant written in by hand, ``reset_copy`` fails (output of
+block 78 differs at beat 0), and the sign-off run then caught 16 of 20, with 105 among them::
+
+    PASS  mutants      2 of 2 items passed, 345 s
+
 Intake after rst_n
 ------------------
 
