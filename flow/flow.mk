@@ -47,7 +47,13 @@ FLOW_CTS_INPUTS = $(FLOW_STAMPS)/place.sha $(FLOW_SDC) \
   $(addprefix $(FLOW_SCRIPT_DIR)/,cts_pre.tcl cts_post.tcl clock_eco.tcl stage_report.tcl)
 FLOW_GRT_INPUTS = $(FLOW_STAMPS)/cts.sha $(FLOW_SDC) \
   $(addprefix $(FLOW_SCRIPT_DIR)/,grt_pre.tcl grt_post.tcl clock_eco.tcl stage_report.tcl)
-FLOW_ROUTE_INPUTS = $(FLOW_STAMPS)/grt.sha $(FLOW_SDC) $(FLOW_SCRIPT_DIR)/drt_post.tcl
+FLOW_ROUTE_INPUTS = $(FLOW_STAMPS)/grt.sha $(FLOW_SDC) $(FLOW_SCRIPT_DIR)/drt_pre.tcl \
+  $(FLOW_SCRIPT_DIR)/drt_post.tcl
+
+# Hold buffers on short branches ahead of detailed routing (ps)
+# The settings go on the route stage's command line, so that the global-route
+# stage's results, which hash config.mk's routing section, stay in place.
+FLOW_ROUTE_ARGS = PRE_DETAIL_ROUTE_TCL=$(FLOW_SCRIPT_DIR)/drt_pre.tcl DRT_HOLD_MARGIN=15 DRT_HOLD_SETUP_FLOOR=60
 FLOW_FINISH_INPUTS = $(FLOW_STAMPS)/route.sha $(FLOW_SDC) \
   $(addprefix $(FLOW_SCRIPT_DIR)/,final_pre.tcl)
 FLOW_ECO_INPUTS = $(FLOW_STAMPS)/finish.sha $(FLOW_SDC) \
@@ -114,7 +120,7 @@ $(FLOW_STAMPS)/grt.sha: $(FLOW_STAMPS)/cts.sha FORCE
 	@cat $(FLOW_REPORTS)/5_1_grt_summary.txt
 
 $(FLOW_STAMPS)/route.sha: $(FLOW_STAMPS)/grt.sha FORCE
-	$(call flow_stage,route,$(FLOW_ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,DONT_USE_CELLS="$(FLOW_DONT_USE)",Finish)
+	$(call flow_stage,route,$(FLOW_ROUTE_INPUTS),$(FLOW_RESULTS)/5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc,DONT_USE_CELLS="$(FLOW_DONT_USE)" $(FLOW_ROUTE_ARGS),Finish)
 	@cat $(FLOW_REPORTS)/5_2_route_summary.txt
 
 $(FLOW_STAMPS)/finish.sha: $(FLOW_STAMPS)/route.sha FORCE

@@ -1,0 +1,134 @@
+# Hold buffers on short branches
+
+# The global-route stage's repair_timing -hold buffers an endpoint's own
+# input, which delays the endpoint's long paths too, and gives up where those
+# have little setup slack (RSZ-0064). On closure pass 5 five bits of
+# u_cost.u_fse.e1_count kept -52.4 ps of hold at SS and -38.7 ps at FF on the
+# estimates (grt-13), captured 116 ps after their launch from the copy clock's
+# gated tree, with 22 ps of setup at SS on the long path into the same pin.
+# Each endpoint under DRT_HOLD_MARGIN gets a delay buffer on the pin of its
+# hold path that has the most setup slack, which lies ahead of the join with
+# the long paths, as long as that slack is at least DRT_HOLD_SETUP_FLOOR.
+# Every other cell stays locked while the buffers are legalized, and only
+# their nets are routed globally again.
+set block [ord::get_db_block]
+set margin $::env(DRT_HOLD_MARGIN)
+set setup_floor $::env(DRT_HOLD_SETUP_FLOOR)
+set buffer_cell BUFx2_ASAP7_75t_R
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+
+# Report the worst slack at each corner
+proc drt_hold_report { label } {
+  foreach corner {slow fast} {
+    puts [format "drt_pre: %s %s setup %.1f ps, hold %.1f ps (TNS %.1f)" $label $corner \
+      [sta::worst_slack -max -corner $corner] [sta::worst_slack -min -corner $corner] \
+      [sta::total_negative_slack -min -corner $corner]]
+  }
+}
+drt_hold_report before
+
+# Record every instance, to lock the old ones
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+
+# Set up the detailed placer with every cell locked
+# insert_buffer legalizes each buffer through the detailed placer, and
+# crashes with signal 8 where no detailed placement has run in the session.
+set locked {}
+foreach inst [$block getInsts] {
+  if { [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_route -start_incremental
+
+# Buffer every short branch of each endpoint, a round at a time
+# An endpoint can miss hold on dozens of branches, such as the inputs of one
+# mux chain, so each round takes every path under the margin to each failing
+# endpoint and buffers each path on its pin with the most setup slack.
+set added 0
+for {set round 1} {$round <= 12} {incr round} {
+  set ends [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
+    -slack_max $margin -sort_by_slack]
+  set endpoints {}
+  foreach end $ends {
+    lappend endpoints [get_full_name [get_property $end endpoint]]
+  }
+  if { [llength $endpoints] == 0 } {
+    break
+  }
+
+  # Choose the pins while the paths are fresh, then buffer them
+  set pins [dict create]
+  foreach endpoint $endpoints {
+    # A query of setup slack leaves the search's paths stale, so each
+    # path's input pins are listed first
+    set branches {}
+    foreach path [find_timing_paths -to [get_pins $endpoint] -path_delay min -group_path_count 200 \
+                    -endpoint_path_count 200 -slack_max $margin] {
+      set inputs {}
+      foreach point [lrange [get_property $path points] 1 end-1] {
+        set pin [get_property $point pin]
+        if { [get_property $pin direction] eq "input" } {
+          lappend inputs [get_full_name $pin]
+        }
+      }
+      lappend branches [list [get_property $path slack] $inputs]
+    }
+    foreach branch $branches {
+      lassign $branch hold inputs
+      set best ""
+      set best_slack $setup_floor
+      foreach pin $inputs {
+        set slack [get_property [get_pins $pin] slack_max]
+        if { $slack > $best_slack } {
+          set best $pin
+          set best_slack $slack
+        }
+      }
+      if { $best eq "" } {
+        puts [format "drt_pre: %s hold %.1f ps, no pin with %s ps of setup" $endpoint $hold $setup_floor]
+      } elseif { ![dict exists $pins $best] } {
+        dict set pins $best [list $endpoint $hold $best_slack]
+      }
+    }
+  }
+  dict for {pin entry} $pins {
+    lassign $entry endpoint hold setup
+    set name drt_hold_$added
+    insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $pin] -buffer_name $name -net_name ${name}_net
+    incr added
+  }
+  estimate_parasitics -global_routing
+  puts [format "drt_pre: round %d, %d endpoints under %s ps, %d buffers, worst hold now %.1f ps" $round \
+    [llength $endpoints] $margin [dict size $pins] [sta::worst_slack -min]]
+  if { [dict size $pins] == 0 } {
+    break
+  }
+}
+puts "drt_pre: $added hold buffers"
+
+# Legalize the buffers with every other cell locked
+set locked {}
+foreach inst [$block getInsts] {
+  if { [dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+global_route -end_incremental
+estimate_parasitics -global_routing
+drt_hold_report after
