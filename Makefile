@@ -9,7 +9,7 @@ SIGNOFF_FLAGS ?=
 
 include flow/flow.mk
 
-.PHONY: place_repair rtl_replay all test ci model_test cases_check cell_checks xcheck lanes_check latency_check bench bench_quick coverage celllist early signoff views tables
+.PHONY: place_repair rtl_replay all test ci model_test cases_check cell_checks xcheck lanes_check latency_check two_lanes bench bench_quick coverage celllist early signoff views tables
 
 all: test
 
@@ -55,11 +55,15 @@ bench:
 bench_quick:
 	bash tests/run_bench.sh
 
+# Bench at two Huffman lanes, which sign-off's bench does not build
+two_lanes:
+	bash tests/run_bench.sh lanes_two
+
 # Line and branch coverage of the bench
 coverage:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only coverage --out build/signoff/coverage
 
-test: model_test cases_check cell_checks xcheck lanes_check latency_check bench
+test: model_test cases_check cell_checks xcheck lanes_check latency_check two_lanes bench
 
 # Setup repair on the placed database, judged with the functional constraints
 place_repair: place

@@ -103,7 +103,7 @@ never committed.
 
 | Command | What it does |
 |---|---|
-| `make test` | model round trip through `zstd -d`, case check, cell-list checks, the four-state reset check, the lane-count check, the latency check on a stalling lane, and the bench with mutants through `signoff` |
+| `make test` | model round trip through `zstd -d`, case check, cell-list checks, the four-state reset check, the lane-count check, the latency check on a stalling lane, the bench at two Huffman lanes (`lanes_two`, which sign-off's bench does not build), and the bench with mutants through `signoff` |
 | `make coverage` | line and branch coverage of the bench through `signoff` |
 | `make ci` | the test command of continuous integration: `make test`, coverage, then synthesis, floorplan and placement, the floorplan check and `signoff run --early` on the placed database (`.ci/run` runs its stages one by one and counts them) |
 | `make place`, `make cts`, `make grt`, `make route`, `make finish` | the flow under `build/flow`, stage by stage; a stage runs again only when its inputs' contents change; `FLOW_RUN=NAME` keeps a run of its own |
