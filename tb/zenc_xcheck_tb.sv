@@ -155,6 +155,17 @@ module zenc_xcheck_tb;
   endtask
 
   // Read the case file
+  // Queue one step of the case
+  task automatic add_step(input byte kind, input logic [31:0] a, input logic [31:0] b, input logic [31:0] c,
+                          input logic [31:0] d);
+    step_kind[step_total] = kind;
+    step_a[step_total] = a;
+    step_b[step_total] = b;
+    step_c[step_total] = c;
+    step_d[step_total] = d;
+    step_total = step_total + 1;
+  endtask
+
   task automatic load_case(input string path);
     int     handle;
     int     fields;
@@ -208,9 +219,7 @@ module zenc_xcheck_tb;
           block_descriptor[current] = '0;
           block_title[current] = title;
           title = "";
-          step_kind[step_total] = "B";
-          step_a[step_total] = current;
-          step_total = step_total + 1;
+          add_step("B", current, 0, 0, 0);
         end
         "L": begin
           fields = ($sscanf(line, "L %h %d %h", a, b, wide) == 3 && current >= 0) ? -1 : 0;
@@ -243,33 +252,19 @@ module zenc_xcheck_tb;
         "R", "M", "N", "H": begin
         end
         "F": begin
-          step_kind[step_total] = "F";
-          step_total = step_total + 1;
+          add_step("F", 0, 0, 0, 0);
         end
         "Q": begin
           fields = ($sscanf(line, "Q %h %h %h %d", a, b, c, d) == 4) ? -1 : 0;
-          step_kind[step_total] = "Q";
-          step_a[step_total] = 32'(a);
-          step_b[step_total] = 32'(b);
-          step_c[step_total] = 32'(c);
-          step_d[step_total] = 32'(d);
-          step_total = step_total + 1;
+          add_step("Q", 32'(a), 32'(b), 32'(c), 32'(d));
         end
         "U": begin
           fields = ($sscanf(line, "U %h %h %h", a, b, c) == 3) ? -1 : 0;
-          step_kind[step_total] = "U";
-          step_a[step_total] = 32'(a);
-          step_b[step_total] = 32'(b);
-          step_c[step_total] = 32'(c);
-          step_total = step_total + 1;
+          add_step("U", 32'(a), 32'(b), 32'(c), 0);
         end
         "W": begin
           fields = ($sscanf(line, "W %h %h %d", a, b, c) == 3) ? -1 : 0;
-          step_kind[step_total] = "W";
-          step_a[step_total] = 32'(a);
-          step_b[step_total] = 32'(b);
-          step_c[step_total] = 32'(c);
-          step_total = step_total + 1;
+          add_step("W", 32'(a), 32'(b), 32'(c), 0);
         end
         default: begin
           fields = 0;

@@ -31,17 +31,23 @@ if grep -q "_ASAP7_75t_" "$RTL_DIR"/*.sv; then
   CELLS="$(ls "$FLOW_HOME"/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v | tr '\n' ' ')"
 fi
 
-# Build
+# Build the bench from a list of sources into a folder
+build_bench() {
+  local sources=$1
+  local folder=$2
+  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
+    -j "$JOBS" --top-module zenc_tb -Mdir "$BUILD/$folder" \
+    $sources tb/macros/*.sv $CELLS tb/zenc_tb.sv > "$BUILD/$folder.log" 2>&1
+  if [ $? -ne 0 ] || [ ! -x "$BUILD/$folder/Vzenc_tb" ]; then
+    tail -30 "$BUILD/$folder.log"
+    echo "run_bench: BUILD FAIL (see $BUILD/$folder.log)"
+    exit 1
+  fi
+}
+
 mkdir -p "$BUILD"
 echo "run_bench: building zenc_tb from $RTL_DIR in $BUILD/obj"
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-  -j "$JOBS" --top-module zenc_tb -Mdir "$BUILD/obj" \
-  $RTL tb/macros/*.sv $CELLS tb/zenc_tb.sv > "$BUILD/build.log" 2>&1
-if [ $? -ne 0 ] || [ ! -x "$BUILD/obj/Vzenc_tb" ]; then
-  tail -30 "$BUILD/build.log"
-  echo "run_bench: BUILD FAIL (see $BUILD/build.log)"
-  exit 1
-fi
+build_bench "$RTL" obj
 
 # Build a copy at two lanes for the tests that run there
 # Its cases carry no latency or interval bound, since those of the other cases are four-lane figures.
@@ -61,14 +67,7 @@ if [ $two_lanes -eq 1 ]; then
   fi
   RTL_TWO=$(echo "$RTL" | sed "s|$RTL_DIR/|$BUILD/rtl_two/|g")
   echo "run_bench: building zenc_tb at two lanes in $BUILD/obj_two"
-  verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD \
-    -j "$JOBS" --top-module zenc_tb -Mdir "$BUILD/obj_two" \
-    $RTL_TWO tb/macros/*.sv $CELLS tb/zenc_tb.sv > "$BUILD/build_two.log" 2>&1
-  if [ $? -ne 0 ] || [ ! -x "$BUILD/obj_two/Vzenc_tb" ]; then
-    tail -30 "$BUILD/build_two.log"
-    echo "run_bench: BUILD FAIL (see $BUILD/build_two.log)"
-    exit 1
-  fi
+  build_bench "$RTL_TWO" obj_two
 fi
 
 # Run each test and print its verdict
