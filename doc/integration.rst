@@ -17,6 +17,11 @@ five cells for their slower twins of the same outline and pin shapes to mend hol
 from LVT to SLVT. No cell moved and no wire changed. The views below are those of that layout
 (views-03).
 
+The behaviour that these notes describe after ``rst_n`` and ``apb_presetn`` is that of the
+current RTL, which mends four faults of release 1.1's RTL and has no signed-off layout yet. Its
+layout from closure pass 5 misses the port-register skew limit at one register (signoff-11), and
+no views were built from it.
+
 Hand-off views
 --------------
 

@@ -80,3 +80,60 @@ a 15 ps margin. In 12 rounds (8 min) it put in 245 BUFx2 RVT buffers:
    drt_pre: after fast setup 354.8 ps, hold 7.0 ps (TNS 0.0)
 
 The 19 endpoints still under 15 ps at the end have no pin with 60 ps of setup on their paths.
+
+Detailed route and finish (route-10, finish-08)
+-----------------------------------------------
+
+Detailed routing at 8 threads converged in five passes, and the route stage took 1 h 37 min with
+the hook, at a 43.9 GB peak:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 31730.
+   [INFO DRT-0199]   Number of violations = 3136.
+   [INFO DRT-0199]   Number of violations = 1617.
+   [INFO DRT-0199]   Number of violations = 20.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The finished layout and its GDS (finish-08) were written at 01:15. ``runs/finish-08.png`` is its
+picture, drawn from the ECO's GDS by ``flow/scripts/gds_image.py``.
+
+ECO and sign-off (eco-11, eco_setup-05, signoff-11)
+---------------------------------------------------
+
+``make signoff SIGNOFF_FLAGS=--record`` at commit 37e8267 ran from 01:23 to 02:12. On the
+finished extraction the ECO read setup +14.3 ps at SS and hold +0.7 ps at FF in ``func`` and
+``capture``. Four swaps for slower twins took hold to +3.3 ps, with no buffer, so no cell moved
+and no wire changed. The setup ECO found no endpoint under its 5 ps margin.
+
+.. code-block:: text
+
+   SIGNOFF FAIL kilkee_zenc (not signed off): 27 passed; failed: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   fail port_skew/func/SS/clk: 0.090662 ns (at most 0.0625), u_input.of_copy[26][3]$_DFF_P_/CLK at 0.3798, mean 0.4705; 1 of 579 port registers over
+   fail port_skew/func/TT/clk: 0.065722 ns (at most 0.0625), u_input.of_copy[26][3]$_DFF_P_/CLK at 0.2818, mean 0.3475; 1 of 579 port registers over
+
+Every other check passed: setup +14.3 ps (``func``, SS), hold +3.3 ps (``func``, FF), clock slew
+56.7 ps at TT, drop 1.76% on VDD and 1.66% on VSS at 80.0 mW, 743,349 um of wire, 0 router and
+DRC violations, LVS, ``rtl`` (7 of 7), gate-level simulation (24 of 24), mutants (30 of 30 and
+16 of 20) and coverage (99.3% of lines, 98.3% of branches). The one port register over the limit
+is a histogram copy on ``u_input.copy_clk``, the gated tree that runs early (see above). It is
+90.7 ps before the mean of the 579 port registers at SS, where the ECO's port balancing moves only
+late registers.
+
+The project's own checks ran beside it: approved cells pass (SLVT 8,283 of 134,920, 6.1%),
+``scripts/check_scan.sh`` shifted 5,597 bits through all 17 chains (9 of 1,464 flops, 7 of 1,465
+and 1 of 229), and the four-state check passed in both forms. ``scripts/check_floorplan.tcl``
+passed 99 of 100 items and failed ``macro lit_buf1 pins``: 224 of the cells on its pins lie west
+of its east-facing pins and 160 east, where release 1.1's final layout passed it.
+
+The run wrote its figures to ``runs/signoff.csv`` through ``--record``. That file was put back to
+release 1.1's figures (signoff-09), since this layout is not signed off.
+
+Not done
+--------
+
+* The early gated tree was not mended at its cause, in the clock tree stage. Each fix tried at the
+  route stage moved the miss elsewhere, and a new tree stage costs the whole flow after it.
+* No ECO delays the early port register's clock: a buffer on its clock pin needs an ECO route,
+  which has not converged on this block before (eco-08).
+* No ``make views`` ran on this layout, and ``signoff run --release`` was not run.

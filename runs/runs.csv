@@ -114,3 +114,12 @@ views-03,0c0d0a2,hand-off views of the final layout,,,,,,,,make views from signo
 signoff-10,3541402,release bars on the final layout of signoff-09,14.6,0,3.6,,0,19113,134118,signoff run --release -j 8 --out build/signoff/release 09:51 to 10:19: SIGNOFF PASS with 29 passed (record 20 of 20 against signoff-09's figures); report.json release true
 rtl-06,working tree after ed56253,RTL mends and their bench cases,,,,,,,,tests/run_bench.sh: lanes_two (two lanes) and reset_copy fail on the RTL of 1a3f11f and pass on the mended RTL; whole bench 13 of 13; lit_ready and seq_ready first rise 69 to 103 edges after the release of rst_n with apb_presetn high; the table-choice test is xcheck-01
 xcheck-01,working tree after 7b00682,four-state reset check,,,,,,,,scripts/check_xprop.sh in Icarus 13.0 on the RTL and on the Yosys 0.69 netlist of scripts/xcheck_netlist.tcl (proc flatten memory_map pmuxtree): 11 blocks of every literal and sequence table mode after a reset from unknown state; no unknown output in 7330 cycles and 240 output words equal to the model in both forms on the RTL of ed56253; with zenc_fse_build.sv of 1a3f11f the RTL form passes and the netlist form fails (mf_depth x at cycle 1451 from the unreset option_fse); xprop_unreset.patch rejected by both at cycle 2 (out_valid x); 29 s a run and 53 s for make xcheck
+synth-09,ed56253,synthesis,,,,,,24032,110362,closure pass 5 from an empty build folder (make celllist and make finish FLOW_RUN=base at 8 threads) on the mended RTL; started 21:39
+place-20,ed56253,detail place,-227.8,-3447,-12.4,,,16967,108870,closure pass 5; placement ended 21:55
+cts-14,ed56253,clock tree and repair,0.0,0,-59.8,,,18882,131397,closure pass 5; hold -86.7 SS and -59.8 FF before global route; 69 delay buffers of latency balancing; ended 22:06
+grt-13,ed56253,global route and repair,0.0,0,-38.7,0,,19128,134675,closure pass 5; RSZ-0064 left five u_cost.u_fse.e1_count bits at -52.4 ps SS and -38.7 ps FF (launched from the gated u_input.copy_clk 116 ps before capture; 22 ps of setup on the same pins); 43 min
+route-10,c429d2e,hold hook and detailed route,0.0,0,7.0,,0,19146,134920,drt_pre.tcl at a 15 ps margin: 245 BUFx2 RVT buffers in 12 rounds (hold +29.6 SS and +7.0 FF on estimates; setup +20.7 SS unchanged); detailed route 31730 then 3136 then 1617 then 20 then 0 violations; stage 1 h 37 min at a 43.9 GB peak
+finish-08,c429d2e,finish and GDS,14.3,0,0.7,,,19146,134920,closure pass 5: finished layout and GDS at 01:15; on its extraction as the ECO read it: setup +14.3 ps SS and hold +0.7 ps FF (func and capture); picture runs/finish-08.png
+eco-11,37e8267,ECO of the closing run,14.3,0,3.3,,,,134920,make signoff SIGNOFF_FLAGS=--record: 4 hold swaps (three SDFHx1 LVT to RVT and one AO21x1 SLVT to LVT); no buffer; no cell changed and no route; hold +3.3 ps FF
+eco_setup-05,37e8267,setup ECO of the closing run,14.3,0,3.3,,,,134920,applied eco-11's 4 hold swaps; 0 endpoints under 5 ps of setup; 0 cells swapped
+signoff-11,37e8267,sign-off of closure pass 5's layout,14.3,0,3.3,,0,19146,134920,make signoff SIGNOFF_FLAGS=--record 01:23 to 02:12: SIGNOFF FAIL with 27 passed and clocks failed (port skew: u_input.of_copy[26][3] 90.7 ps before the mean of 579 port registers at SS and 65.7 ps at TT against 62.5); clock slew 56.7 ps TT; IR 1.76% VDD and 1.66% VSS; 80.0 mW; wire 743349 um; own checks: floorplan 99 of 100 with macro lit_buf1 pins failed (224 west and 160 east); SLVT 8283 of 134920; 5597 scan bits; four-state check passes
