@@ -26,8 +26,8 @@ signoff SIGNOFF_FLAGS=--record` at commit 37e8267) gave:
 One port register, `u_input.of_copy[26][3]`, is clocked 90.7 ps before the mean of the 579 port
 registers at SS and 65.7 ps at TT, against a limit of 62.5 ps. It lies on the gated clock tree
 `u_input.copy_clk`, which the clock tree stage left about 100 ps early, and the ECO moves only late
-port registers. `signoff/pending` now lists that item, so `signoff run` on this layout reports
-OPEN, not PASS. Every other check passed, and the project's own checks passed but for the
+port registers. `signoff/pending` now lists that item. No run was made with that row, and by the
+sign-off command's rules such a run ends OPEN, not PASS. Every other check passed, and the project's own checks passed but for the
 `lit_buf1` pin-side item of the floorplan check (224 of the cells on the macro's pins lie west of
 its east-facing pins, 160 east).
 
