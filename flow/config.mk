@@ -110,6 +110,18 @@ export SKIP_CTS_REPAIR_TIMING = 1
 # tree stage's limit of 50 by the end of routing (scripts/clock_probe.tcl),
 # so the limit leaves room for both.
 export CTS_PORT_SKEW_LIMIT = 25
+# Port registers earlier than this before their mean on estimates, in ps,
+# move behind buffers on their own leaves after the tree, and stay on the
+# move until no more than the target before it (clock_eco.tcl). On the tree
+# of closure pass 5 the estimates put the scan chain's head on the histogram
+# copies' gated tree 93.9 ps early (sign-off: 90.7 at SS, signoff-11), two
+# more registers 61.5 and 47.2 ps early, and the 248 literal-queue registers
+# on their gated trees 30 to 40 ps early (sign-off: up to 56.2). With a
+# limit of 30 on that tree the step moved 423 registers in six rounds and
+# the mean 34 ps with them, still not settled; with 45 it moves the outliers
+# alone and the mean stays.
+export CTS_EARLY_PORT_LIMIT = 45
+export CTS_EARLY_PORT_TARGET = 20
 # Lateness of a new port branch against its prediction, in ps, for the tree
 # stage and the ECO (clock_eco.tcl): on closure pass 3 the five branches that
 # the tree stage hung at +30.1 to +33.0 ps read 85.2 ps at SS in sign-off

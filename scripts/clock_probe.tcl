@@ -5,7 +5,7 @@
 # arrival and the registers furthest from it, twice: on the layout's
 # extraction (PROBE_SPEF) and on placement estimates with the clock wires
 # estimated on M5, as the clock-tree stage estimates them. The two means and
-# each register's offset show whether the estimates misjudge the tree as a
+# each register's offset, late and early, show whether the estimates misjudge the tree as a
 # whole or some branches more than others.
 #
 #   PROBE_DB=... PROBE_SPEF=... openroad -exit -no_splash -no_init -threads 4 scripts/clock_probe.tcl
@@ -86,9 +86,15 @@ foreach row $rows {
     incr over
   }
 }
-puts "clock_probe: $over registers more than 62.5 ps after the extracted mean"
-puts "clock_probe: register, offset on extraction, offset on estimates (ps)"
-foreach row [lrange $rows 0 9] {
+set early 0
+foreach row $rows {
+  if { [lindex $row 1] < -62.5 } {
+    incr early
+  }
+}
+puts "clock_probe: $over registers more than 62.5 ps after the extracted mean, $early more than 62.5 ps before it"
+puts "clock_probe: register, offset on extraction, offset on estimates (ps); the ten latest, then the ten earliest"
+foreach row [concat [lrange $rows 0 9] [lrange $rows end-9 end]] {
   puts [format "clock_probe: %-60s %+7.1f %+7.1f" {*}$row]
 }
 set shift {}

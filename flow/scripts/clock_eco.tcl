@@ -95,33 +95,14 @@ proc port_registers { ports } {
   return $registers
 }
 
-# Give late port registers a clock branch of their own
-# The port budgets count from the mean clock arrival at the port registers,
-# and each port register must be clocked within 5% of the period of it. The
-# late port registers move, leaf by leaf, to a new buffer fed from the
-# ancestor net that brings them nearest that mean. The arrivals are read on
-# the parasitics loaded (the extraction in the ECO) before anything changes,
-# and no net is estimated again here: an estimate of the whole block would
-# replace the extraction that the repair after this must see.
-#
-# A new branch comes out later than predicted, since the prediction counts no
-# wire from the tap to the new buffer (and, up to closure pass 3, since the
-# new buffer was a BUFx4 where the leaf's was larger): on closure pass 3 five
-# branches of 24 registers each, hung from the leaf net that fed them at a
-# predicted +30.1 to +33.0 ps, read 85.2 ps after the mean at SS in sign-off
-# (signoff-07), and on the extraction the ECO predicted +56.5 to +58.7 ps
-# for registers that read +85.4 to +90.0. Each tap is therefore judged by its
-# prediction plus lateness (ps), and a tap one level further up, predicted
-# early, wins over one predicted a little late.
-proc balance_port_clocks { clock_name ports limit depth {lateness 0} } {
+# The clock arrivals of a clock's port registers, in ps on the parasitics
+# loaded, as a dict: arrivals (timer cell name to arrival), instances (timer
+# cell name to database instance) and mean
+# The timer's names differ from the database's in their escapes, so each
+# flop is found by the timer's name of its own cell.
+proc port_register_arrivals { clock_name ports } {
   set block [ord::get_db_block]
-
-  # Collect the registers on paths from and to the ports
   set registers [port_registers $ports]
-
-  # Their clock arrivals and mean
-  # The timer's names differ from the database's in their escapes, so each
-  # flop is found by the timer's name of its own cell.
   set arrivals [dict create]
   set instances [dict create]
   foreach inst [$block getInsts] {
@@ -147,8 +128,37 @@ proc balance_port_clocks { clock_name ports limit depth {lateness 0} } {
   }
   set values [dict values $arrivals]
   set mean [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+  return [dict create arrivals $arrivals instances $instances mean $mean]
+}
+
+# Give late port registers a clock branch of their own
+# The port budgets count from the mean clock arrival at the port registers,
+# and each port register must be clocked within 5% of the period of it. The
+# late port registers move, leaf by leaf, to a new buffer fed from the
+# ancestor net that brings them nearest that mean. The arrivals are read on
+# the parasitics loaded (the extraction in the ECO) before anything changes,
+# and no net is estimated again here: an estimate of the whole block would
+# replace the extraction that the repair after this must see.
+#
+# A new branch comes out later than predicted, since the prediction counts no
+# wire from the tap to the new buffer (and, up to closure pass 3, since the
+# new buffer was a BUFx4 where the leaf's was larger): on closure pass 3 five
+# branches of 24 registers each, hung from the leaf net that fed them at a
+# predicted +30.1 to +33.0 ps, read 85.2 ps after the mean at SS in sign-off
+# (signoff-07), and on the extraction the ECO predicted +56.5 to +58.7 ps
+# for registers that read +85.4 to +90.0. Each tap is therefore judged by its
+# prediction plus lateness (ps), and a tap one level further up, predicted
+# early, wins over one predicted a little late.
+proc balance_port_clocks { clock_name ports limit depth {lateness 0} } {
+  set block [ord::get_db_block]
+
+  # Their clock arrivals and mean
+  set found [port_register_arrivals $clock_name $ports]
+  set arrivals [dict get $found arrivals]
+  set instances [dict get $found instances]
+  set mean [dict get $found mean]
   puts [format "port_clock: %s mean arrival %.1f ps over %d port registers" $clock_name $mean \
-    [llength $values]]
+    [dict size $arrivals]]
 
   # The late ones, by leaf net
   set leaves [dict create]
@@ -262,4 +272,111 @@ proc balance_port_clocks { clock_name ports limit depth {lateness 0} } {
     incr index
   }
   puts "port_clock: $clock_name gave [expr { $index - $first }] branches"
+}
+
+# Clock offsets of the given registers from their mean, as a list: a dict
+# of timer cell name to offset (ps), the mean, the earliest and the latest
+proc port_clock_offsets { cells } {
+  set arrivals [dict create]
+  foreach cell $cells {
+    dict set arrivals $cell [get_property [get_pins -of_objects [get_cells $cell] -filter "name==CLK"] \
+      arrival_max_rise]
+  }
+  set values [dict values $arrivals]
+  set mean [expr { [tcl::mathop::+ {*}$values] / [llength $values] }]
+  set offsets [dict map {cell arrival} $arrivals { expr { $arrival - $mean } }]
+  set sorted [lsort -real [dict values $offsets]]
+  return [list $offsets $mean [lindex $sorted 0] [lindex $sorted end]]
+}
+
+# Delay early port registers behind buffers of their own
+# The tree builder balances gated subtrees coarsely. It hung the gate of the
+# histogram copies (u_input.copy_clk) on a leaf of the root tree about
+# 100 ps before the register tree's leaves, and the first register of a scan
+# chain, u_input.of_copy[26][3], read 90.7 ps before the mean of the port
+# registers at SS against 62.5 (signoff-11), where the 256 literal-queue
+# registers on their gated trees read up to 56.2 ps early and the latest port
+# register 55.2 ps late. Another branch would take such a register off its
+# clock gate, so it stays below its own leaf: on each round, the port
+# registers that read more than limit ps before the mean, and those moved
+# before that still read more than target ps before it, move behind a new
+# buffer on their leaf net, one for each net. The buffer is small_cell for up
+# to 16 registers, which a BUFx12 behind it would hardly delay, and the
+# leaf's own master for more. The mean is taken again on each round, since
+# moving many registers moves it. Each round ends with a placement estimate
+# of the whole block, so only the tree stage calls this, before its timing
+# repair, which mends the hold that the later clock costs at the moved
+# registers' inputs.
+proc delay_early_port_clocks { clock_name ports limit target levels small_cell } {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set found [port_register_arrivals $clock_name $ports]
+  set instances [dict get $found instances]
+  set cells [dict keys $instances]
+
+  set moved [dict create]
+  set added 0
+  set serial 0
+  for { set round 1 } { $round <= $levels } { incr round } {
+    lassign [port_clock_offsets $cells] offsets mean earliest latest
+    puts [format "port_clock: round %d, mean %.1f ps over %d port registers, %+.1f to %+.1f ps from it" \
+      $round $mean [llength $cells] $earliest $latest]
+
+    # The early ones, by leaf net
+    set groups [dict create]
+    dict for {cell offset} $offsets {
+      if { $offset < -$limit || ([dict exists $moved $cell] && $offset < -$target) } {
+        set net [[[dict get $instances $cell] findITerm CLK] getNet]
+        dict lappend groups [$net getName] $cell
+      }
+    }
+    if { [dict size $groups] == 0 } {
+      break
+    }
+
+    # One buffer ahead of each group
+    dict for {leaf group} $groups {
+      set pins {}
+      set sum_x 0
+      set sum_y 0
+      set earliest_here 0
+      foreach cell $group {
+        lappend pins [get_pins -of_objects [get_cells $cell] -filter "name==CLK"]
+        lassign [[dict get $instances $cell] getLocation] x y
+        incr sum_x $x
+        incr sum_y $y
+        set earliest_here [expr { min($earliest_here, [dict get $offsets $cell]) }]
+        dict set moved $cell 1
+      }
+      set net [[[dict get $instances [lindex $group 0]] findITerm CLK] getNet]
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set driver [$iterm getInst]
+        }
+      }
+      if { $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] } {
+        error "port_clock: $leaf has no buffered driver"
+      }
+      set count [llength $group]
+      set master [expr { $count <= 16 ? $small_cell : [[$driver getMaster] getName] }]
+      # insert_buffer appends a number to the names that it is given
+      set made [insert_buffer -buffer_cell $master -load_pins $pins \
+        -location [list [expr { double($sum_x) / $count / $dbu }] [expr { double($sum_y) / $count / $dbu }]] \
+        -buffer_name clkbuf_delay_${serial}_ -net_name clknet_delay_${serial}_]
+      set buffer [$block findInst [get_full_name $made]]
+      [[$buffer findITerm Y] getNet] setSigType CLOCK
+      puts [format "port_clock: round %d, %d registers of %s, the earliest at %+.1f ps, behind %s (%s)" \
+        $round $count $leaf $earliest_here [$buffer getName] $master]
+      incr serial
+      incr added
+    }
+    estimate_parasitics -placement
+  }
+  lassign [port_clock_offsets $cells] offsets mean earliest latest
+  puts [format "port_clock: %s gave %d delay buffers to %d registers; mean %.1f ps, %+.1f to %+.1f ps from it" \
+    $clock_name $added [dict size $moved] $mean $earliest $latest]
+  if { $earliest < -$limit } {
+    puts "port_clock: registers still more than $limit ps early after $levels rounds"
+  }
 }

@@ -326,6 +326,12 @@ balance_port_clocks clk [get_ports {lit_* seq_* mf_* out_* scan_in* scan_out*}] 
   $::env(CTS_PORT_SKEW_LIMIT) 4 $::env(PORT_BRANCH_LATENESS)
 estimate_parasitics -placement
 
+# Delay early port registers on their own leaves
+# The gated copy tree of u_input left the first register of a scan chain
+# 90.7 ps before the mean at SS (signoff-11); the ECO moves only late ones.
+delay_early_port_clocks clk [get_ports {lit_* seq_* mf_* out_* scan_in* scan_out*}] \
+  $::env(CTS_EARLY_PORT_LIMIT) $::env(CTS_EARLY_PORT_TARGET) 6 BUFx4_ASAP7_75t_L
+
 # Hold margin at the memories' data pins
 # Placement and global-route estimates shorten less than the extraction on
 # the paths into the memories: at 1,102 memory data pins of the closure pass
