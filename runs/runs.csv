@@ -125,3 +125,6 @@ eco_setup-05,37e8267,setup ECO of the closing run,14.3,0,3.3,,,,134920,applied e
 signoff-11,37e8267,sign-off of closure pass 5's layout,14.3,0,3.3,,0,19146,134920,make signoff SIGNOFF_FLAGS=--record 01:23 to 02:12: SIGNOFF FAIL with 27 passed and clocks failed (port skew: u_input.of_copy[26][3] 90.7 ps before the mean of 579 port registers at SS and 65.7 ps at TT against 62.5); clock slew 56.7 ps TT; IR 1.76% VDD and 1.66% VSS; 80.0 mW; wire 743349 um; own checks: floorplan 99 of 100 with macro lit_buf1 pins failed (224 west and 160 east); SLVT 8283 of 134920; 5597 scan bits; four-state check passes
 clockprobe-03,working tree after 8cd1fbd,port-register clock arrivals on finish-08,,,,,,,,scripts/clock_probe.tcl at SS on finish-08's database with signoff-11's SS extraction: 583 port registers (the four literal and sequence queue gates among them); mean 484.3 ps extracted against 542.2 ps on placement estimates; earliest u_input.g_lit_queue gates at -166.6 then u_input.of_copy[26][3] at -78.0 extracted and -93.2 estimated (sign-off: -90.7 against its own mean of 579 flops); latest g_lane[1] half_word[1] at +75.6 extracted (sign-off: +55.2)
 clockprobe-04,working tree of e1303c3,early port-register delay trial on cts-14,,,,,,,,an openroad session with the steps of scripts/early_port_probe.tcl (written after it) on cts-14's 4_cts.odb at SS on placement estimates: 579 port registers with mean 543.0 ps from -93.9 to +71.9 ps; at a limit of 30 and a target of 15 ps the step moved 423 registers with 132 buffers in six rounds and the mean to 577.2 ps with registers still 43.2 ps early; at 45 and 20 it moved 3 registers (of_copy[26][3] on three buffers and two more) with 7 buffers in three rounds and the mean stayed at 543.3 ps with -40.3 ps the earliest
+cts-15,e1303c3,clock tree and repair,0.0,0,-59.8,,,18882,131404,closure pass 6 from place-20's database (synthesis to placement kept by their stamps); delay_early_port_clocks at 45 and 20 ps: 7 BUFx4 LVT buffers before three port registers in three rounds (u_input.of_copy[26][3] from -93.9 ps to within 20 ps of the mean on three buffers); mean 543.3 ps and -40.3 to +70.8 ps after it on estimates; hold -86.7 SS and -59.8 FF before global route; 03:21 to 03:32
+grt-14,e1303c3,global route and repair,0.0,0,-38.7,0,,19134,134736,closure pass 6; no overflow (21.89% of the resource); RSZ-0064 left u_cost.u_fse.e1_count bits at -52.4 ps SS and -38.7 ps FF as in grt-13; 03:32 to 04:20
+route-11,e1303c3,hold hook and detailed route,0.0,0,6.2,,0,19150,134952,closure pass 6; drt_pre.tcl at a 15 ps margin: 216 BUFx2 RVT buffers in 12 rounds (hold +29.6 SS and +6.2 FF on estimates; setup +17.8 SS unchanged); detailed route 31361 then 3131 then 1420 then 10 then 0 violations; stage 1 h 44 min at a 43.3 GB peak; 04:20 to 06:04
