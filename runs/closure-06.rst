@@ -56,3 +56,80 @@ for it earlier in the same stage. The stage ended with the same slack as cts-14 
 SS and -59.8 ps at FF before global route). Global route ran from 03:32 to 04:20 with no overflow,
 and its repair left the same five ``u_cost.u_fse.e1_count`` bits as grt-13, at -52.4 ps at SS and
 -38.7 ps at FF.
+
+Detailed route and finish (route-11, finish-09)
+-----------------------------------------------
+
+The hook ahead of detailed routing put in 216 ``BUFx2`` RVT buffers in 12 rounds and took hold at
+FF from -38.7 ps to +6.2 ps on the estimates, with setup at SS unchanged at +17.8 ps. Detailed
+routing at 8 threads converged in five passes; the route stage took 1 h 44 min, from 04:20 to
+06:04, at a 43.3 GB peak:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 31361.
+   [INFO DRT-0199]   Number of violations = 3131.
+   [INFO DRT-0199]   Number of violations = 1420.
+   [INFO DRT-0199]   Number of violations = 10.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The finished layout and its GDS (finish-09) were written at 06:11. ``runs/finish-09.png`` is its
+picture, drawn from the ECO's GDS by ``make route_image``.
+
+ECO and sign-off (eco-12, eco_setup-06, signoff-12)
+---------------------------------------------------
+
+On the finished extraction the ECO read setup +8.6 ps at SS and hold +0.9 ps at FF in ``func`` and
+``capture``. Five swaps for slower twins took hold to +3.5 ps, with no buffer, so no cell moved
+and no wire changed. Its late-port step made no branch; the one register past its limit,
+``g_lane[1].u_lane.g_half[5].half_word[1]``, had no ancestor net nearer the mean. The setup ECO
+found no endpoint under its 5 ps margin.
+
+``make signoff SIGNOFF_FLAGS=--record`` at commit 873526d ran from 06:30 to 07:06 with the stages
+kept by their stamps:
+
+.. code-block:: text
+
+   PASS  clocks       24 of 24 items passed, 1580 s
+   SIGNOFF PASS kilkee_zenc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The port-skew items of ``func``:
+
+.. code-block:: text
+
+   port_skew/func/SS/clk: 0.05773 ns (at most 0.0625), u_input.g_lit_queue[1].entry_data[115]$_DFF_P_/CLK at 0.4135, mean 0.4712; 0 of 579 port registers over
+   port_skew/func/TT/clk: 0.041121 ns (at most 0.0625), u_input.g_lit_queue[0].entry_data[118]$_DFF_P_/CLK at 0.307, mean 0.3481; 0 of 579 port registers over
+   port_skew/func/FF/clk: 0.031551 ns (at most 0.0625), u_input.g_lit_queue[0].entry_data[124]$_DFF_P_/CLK at 0.2464, mean 0.2779; 0 of 579 port registers over
+
+``u_input.of_copy[26][3]`` read 9.4 ps before the mean at SS, 5.6 ps at TT and 3.8 ps at FF, read
+from the timing tables of the run. The literal-queue registers are now the earliest, 4.8 ps inside
+the limit at SS, as they were in signoff-11 (56.2 ps).
+
+Every other check passed: setup +8.6 ps (``func``, SS), hold +3.5 ps (``func``, FF), clock slew
+54.5 ps at TT, drop 1.75% on VDD and 1.66% on VSS at 80.0 mW, 743,529 um of wire, 0 router and
+DRC violations, LVS, ``rtl`` (7 of 7), gate-level simulation (24 of 24), mutants (30 of 30 and
+16 of 20) and coverage (99.3% of lines, 98.3% of branches). ``runs/signoff.csv`` holds its
+figures.
+
+The project's own checks ran beside it: approved cells pass (SLVT 8,269 of 134,952, 6.1%, and no
+SLVT cell on the 2,313 clock nets), ``scripts/check_scan.sh`` shifted 5,597 bits through all 17
+chains (9 of 1,464 flops, 7 of 1,465 and 1 of 229), and the four-state check passed in both forms.
+``scripts/check_floorplan.tcl`` passed 99 of 100 items and failed ``macro lit_buf1 pins`` as in
+signoff-11 (224 west, 160 east), since the placement is the same. ``make signoff`` therefore ended
+with exit status 2.
+
+Views (views-04)
+----------------
+
+``make views`` ran beside the sign-off run, from 06:31 to 06:38, and wrote every view; the pin
+table came out the same as release 1.1's. The integration notes give the models' arcs and the
+SDC views' reference registers.
+
+Not done
+--------
+
+* The literal-queue registers' early gated trees were not balanced (see clockprobe-04).
+* The ``lit_buf1`` pin-side item of the floorplan check fails; the placement was not run again.
+* The shape-alike pair that ``duplicates`` finds between the two port-clock steps in
+  ``flow/scripts/clock_eco.tcl`` (the lookup of a leaf net's buffer) was left, since any change to
+  that file runs the flow again from the clock tree.

@@ -127,4 +127,9 @@ clockprobe-03,working tree after 8cd1fbd,port-register clock arrivals on finish-
 clockprobe-04,working tree of e1303c3,early port-register delay trial on cts-14,,,,,,,,an openroad session with the steps of scripts/early_port_probe.tcl (written after it) on cts-14's 4_cts.odb at SS on placement estimates: 579 port registers with mean 543.0 ps from -93.9 to +71.9 ps; at a limit of 30 and a target of 15 ps the step moved 423 registers with 132 buffers in six rounds and the mean to 577.2 ps with registers still 43.2 ps early; at 45 and 20 it moved 3 registers (of_copy[26][3] on three buffers and two more) with 7 buffers in three rounds and the mean stayed at 543.3 ps with -40.3 ps the earliest
 cts-15,e1303c3,clock tree and repair,0.0,0,-59.8,,,18882,131404,closure pass 6 from place-20's database (synthesis to placement kept by their stamps); delay_early_port_clocks at 45 and 20 ps: 7 BUFx4 LVT buffers before three port registers in three rounds (u_input.of_copy[26][3] from -93.9 ps to within 20 ps of the mean on three buffers); mean 543.3 ps and -40.3 to +70.8 ps after it on estimates; hold -86.7 SS and -59.8 FF before global route; 03:21 to 03:32
 grt-14,e1303c3,global route and repair,0.0,0,-38.7,0,,19134,134736,closure pass 6; no overflow (21.89% of the resource); RSZ-0064 left u_cost.u_fse.e1_count bits at -52.4 ps SS and -38.7 ps FF as in grt-13; 03:32 to 04:20
-route-11,e1303c3,hold hook and detailed route,0.0,0,6.2,,0,19150,134952,closure pass 6; drt_pre.tcl at a 15 ps margin: 216 BUFx2 RVT buffers in 12 rounds (hold +29.6 SS and +6.2 FF on estimates; setup +17.8 SS unchanged); detailed route 31361 then 3131 then 1420 then 10 then 0 violations; stage 1 h 44 min at a 43.3 GB peak; 04:20 to 06:04
+route-11,48a8cf3,hold hook and detailed route,0.0,0,6.2,,0,19150,134952,closure pass 6; drt_pre.tcl at a 15 ps margin: 216 BUFx2 RVT buffers in 12 rounds (hold +29.6 SS and +6.2 FF on estimates; setup +17.8 SS unchanged); detailed route 31361 then 3131 then 1420 then 10 then 0 violations; stage 1 h 44 min at a 43.3 GB peak; 04:20 to 06:04
+finish-09,48a8cf3,finish and GDS,8.6,0,0.9,,,19150,134952,closure pass 6: finished layout and GDS at 06:11; on its extraction as the ECO read it: setup +8.6 ps SS and hold +0.9 ps FF (func and capture); picture runs/finish-09.png
+eco-12,48a8cf3,ECO of the closing run,8.6,0,3.5,,,,134952,make eco FLOW_RUN=base run on from route-11 (the closing run kept it by its stamp): 5 hold swaps (four SDFHx1 LVT to RVT and one AO21x1 SLVT to LVT); no buffer; no cell moved and no route; hold +3.5 ps FF; late-port step gave 0 branches; 06:11 to 06:23
+eco_setup-06,48a8cf3,setup ECO of the closing run,8.6,0,3.5,,,,134952,applied eco-12's 5 hold swaps; 0 endpoints under 5 ps of setup; 0 cells swapped; 06:23 to 06:30
+signoff-12,873526d,sign-off of closure pass 6's layout (release 1.2),8.6,0,3.5,,0,19150,134952,make signoff SIGNOFF_FLAGS=--record 06:30 to 07:06: SIGNOFF PASS with 28 passed; port skew 57.7 ps SS (a literal-queue register) 41.1 TT and 31.6 FF against 62.5 with u_input.of_copy[26][3] at -9.4 ps SS; clock slew 54.5 ps TT; IR 1.75% VDD and 1.66% VSS; 80.0 mW; wire 743529 um; own checks: floorplan 99 of 100 with macro lit_buf1 pins failed (224 west and 160 east) so make exits 2; SLVT 8269 of 134952; 5597 scan bits; four-state check passes
+views-04,873526d,hand-off views of the final layout,,,,,,,,make views from signoff-12's final layout 06:31 to 06:38 beside the sign-off run: GDS 170052998 bytes; LEF; Liberty at SS and FF; netlist; SPEF; SDC of func shift and capture; pin table doc/integration_pins.inc unchanged (466 pins on 33 ports and 36 supply straps)
