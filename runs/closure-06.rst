@@ -118,6 +118,19 @@ chains (9 of 1,464 flops, 7 of 1,465 and 1 of 229), and the four-state check pas
 signoff-11 (224 west, 160 east), since the placement is the same. ``make signoff`` therefore ended
 with exit status 2.
 
+Release bars (signoff-13)
+-------------------------
+
+``signoff run signoff/kilkee_zenc.toml --release -j 8 --out build/signoff/release`` at commit
+3d8f0ae ran on the same layout from 07:06 to 07:49:
+
+.. code-block:: text
+
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS kilkee_zenc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+A clean-clone CI dry run of that commit with an empty HOME passed 13 of 13 stages beside it.
+
 Views (views-04)
 ----------------
 

@@ -133,3 +133,4 @@ eco-12,48a8cf3,ECO of the closing run,8.6,0,3.5,,,,134952,make eco FLOW_RUN=base
 eco_setup-06,48a8cf3,setup ECO of the closing run,8.6,0,3.5,,,,134952,applied eco-12's 5 hold swaps; 0 endpoints under 5 ps of setup; 0 cells swapped; 06:23 to 06:30
 signoff-12,873526d,sign-off of closure pass 6's layout (release 1.2),8.6,0,3.5,,0,19150,134952,make signoff SIGNOFF_FLAGS=--record 06:30 to 07:06: SIGNOFF PASS with 28 passed; port skew 57.7 ps SS (a literal-queue register) 41.1 TT and 31.6 FF against 62.5 with u_input.of_copy[26][3] at -9.4 ps SS; clock slew 54.5 ps TT; IR 1.75% VDD and 1.66% VSS; 80.0 mW; wire 743529 um; own checks: floorplan 99 of 100 with macro lit_buf1 pins failed (224 west and 160 east) so make exits 2; SLVT 8269 of 134952; 5597 scan bits; four-state check passes
 views-04,873526d,hand-off views of the final layout,,,,,,,,make views from signoff-12's final layout 06:31 to 06:38 beside the sign-off run: GDS 170052998 bytes; LEF; Liberty at SS and FF; netlist; SPEF; SDC of func shift and capture; pin table doc/integration_pins.inc unchanged (466 pins on 33 ports and 36 supply straps)
+signoff-13,3d8f0ae,release bars on the final layout of signoff-12,8.6,0,3.5,,0,19150,134952,signoff run signoff/kilkee_zenc.toml --release -j 8 --out build/signoff/release 07:06 to 07:49: SIGNOFF PASS with 29 passed (record 20 of 20 against signoff-12's figures); report.json release true

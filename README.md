@@ -13,12 +13,13 @@ ECO's GDS by `make route_image`.
 
 ## Status
 
-**Release 1.2 is signed off.** The closing run signoff-12 (`make signoff SIGNOFF_FLAGS=--record` at
-commit 873526d) gave:
+**Release 1.2 (tag `v1.2`) is signed off.** The closing run signoff-12 (`make signoff
+SIGNOFF_FLAGS=--record` at commit 873526d) gave:
 
     SIGNOFF PASS kilkee_zenc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-and `signoff run --release` on the same layout gave the verdict in `runs/runs.csv` (signoff-13).
+and `signoff run --release` on the same layout passed the release bars too, with its record of 20
+figures equal to signoff-12's (signoff-13: `SIGNOFF PASS kilkee_zenc: 29 passed`).
 Release 1.2 is the current RTL, which mends four faults of release 1.1's RTL (commit ed56253,
 `runs/rtl-06.rst`): at `HUF_LANES` = 2 every Huffman block after the first was corrupt; the first
 literal-length table choice after power-up read an unreset flop; blocks taken in the first cycles
