@@ -61,8 +61,8 @@ What stays open, each written down with its reason:
   and in the session that swaps cells the extractor leaves out the nets on those cells (eco-09).
 - Mutants 92, 94, 98 and 106 survive with their written reasons in `doc/design_review.rst`, and
   design-review row D5 stays open.
-- Release 1.1 (tag `v1.1`, signoff-09) and release 1.0 (tag `v1.0`, signoff-05, not signed off)
-  carry the four RTL faults above.
+- Release 1.1 (tag `v1.1` at commit 0c0d0a2, signoff-09) and release 1.0 (tag `v1.0` at commit
+  97817b2, signoff-05, not signed off) carry the four RTL faults above.
 
 ## Targets and results
 
