@@ -113,9 +113,7 @@ Status changes while a status copy runs     Another status copy follows. Reads s
 Write of 1 to STATUS bit 0 while a          The write takes effect when its copy reaches the
 malformed block sets the error bit          core. An error that the core sets before then is
                                             cleared with it, and one that it sets in the same
-                                            cycle or later stays. Two such writes that fall
-                                            while an earlier copy is pending cancel each other,
-                                            so wait for STATUS bit 1 to read 0 between them.
+                                            cycle or later stays.
 Declined block and its resend               Nothing is emitted for the declined block, its
                                             buffers are freed and the resend is an ordinary
                                             block. Repeat tables are those of the last emitted

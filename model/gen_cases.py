@@ -261,6 +261,7 @@ class CaseWriter:
                                      of value when mask is 0 (a negative hold releases it before the next
                                      apb_pclk edge)
     W addr data error                APB write           Q addr mask value error   APB read and compare
+    I addr data error                APB write straight after the transfer before it, with no idle cycle
     U addr mask value                poll until equal    P cycles      pause
     F                                wait for every expected output word
     T cycles                         deliver each following block over this many cycles (0: full rate)
@@ -467,6 +468,11 @@ class CaseWriter:
             self.pending = True
         elif before != after:
             self.allow(after)
+
+    def apb_write_next(self, address, value):
+        """A write of a register outside the bank, straight after the transfer before it"""
+        assert address not in self.bank, (self.name, "back-to-back writes here leave the bank alone")
+        self.lines.append("I %03x %08x 0" % (address, value))
 
     def apb_read(self, address, expect, mask=0xFFFFFFFF, error=0):
         self.lines.append("Q %03x %08x %08x %d" % (address, mask, expect & mask, error))
@@ -1268,7 +1274,26 @@ def case_apb(rng):
     writer.flush()
     writer.read_bank()
     writer.check_status()
+    clears_in_one_copy(writer, rng)
     return writer
+
+
+def clears_in_one_copy(writer, rng):
+    """A malformed block sets the error bit, a write of DEPTH_LEVEL's own value starts a copy, and two
+    writes of 1 to STATUS bit 0 follow it with no idle APB cycle: each completed write clears the error,
+    so STATUS shows the pending copy alone and then 0"""
+    writer.flush()
+    sequences = [(10, 20, 0)] + [(8, 12, 4 + index) for index in range(29)]
+    writer.block(text_source(rng, 300), sequences, False, expect_decline=True, expect_reason="offset")
+    writer.flush()
+    writer.apb_poll(REG_STATUS, STATUS_ERROR | STATUS_PENDING, STATUS_ERROR)
+    writer.apb_write(REG_DEPTH_LEVEL, writer.bank[REG_DEPTH_LEVEL])
+    writer.apb_write_next(REG_STATUS, STATUS_ERROR)
+    writer.apb_write_next(REG_STATUS, STATUS_ERROR)
+    writer.apb_read(REG_STATUS, STATUS_PENDING, STATUS_ERROR | STATUS_PENDING)
+    writer.apb_poll(REG_STATUS, STATUS_PENDING, 0)
+    writer.command("P 400")
+    writer.apb_read(REG_STATUS, 0, STATUS_ERROR | STATUS_PENDING)
 
 
 def piece_runs(rng, size):
@@ -1465,6 +1490,7 @@ def case_lanes_two(rng):
     assert {zm.LIT_HUF_NEW, zm.LIT_HUF_REPEAT} <= seen, seen
     writer.flush()
     writer.check_status()
+    clears_in_one_copy(writer, rng)
     return writer
 
 
@@ -1641,7 +1667,7 @@ def read_frames(path):
             elif kind == "H":
                 assert not blocks, where
                 prefix = reference_prefix(int(fields[1], 16), int(fields[2]))
-            elif kind in ("D", "R", "X", "W", "Q", "U", "P", "F", "T", "Y", "V", "Z", "G", "N", "M", "J"):
+            elif kind in ("D", "R", "X", "W", "I", "Q", "U", "P", "F", "T", "Y", "V", "Z", "G", "N", "M", "J"):
                 pass
             else:
                 raise AssertionError("%s: unknown line" % where)

@@ -47,6 +47,7 @@ module zenc_apb
   logic [31:0]            depth_thresh_q;
   logic [19:0]            depth_level_q;
   logic                   clear_toggle_q;
+  logic                   clear_pending_q;
   logic                   toggle_restart_q;
   logic                   copy_wanted_q;
   logic                   config_request_q;
@@ -163,7 +164,6 @@ module zenc_apb
       huf_min_q <= APB_HUF_MIN_RESET;
       depth_thresh_q <= APB_DEPTH_THRESH_RESET;
       depth_level_q <= APB_DEPTH_LEVEL_RESET;
-      clear_toggle_q <= 1'b0;
     end else begin
       if (write_ctrl) begin
         ctrl_q <= apb_pwdata[3:0];
@@ -176,9 +176,6 @@ module zenc_apb
       end
       if (write_depth_level) begin
         depth_level_q <= apb_pwdata[19:0];
-      end
-      if (write_error_clear) begin
-        clear_toggle_q <= !clear_toggle_q;
       end
     end
   end
@@ -197,6 +194,28 @@ module zenc_apb
     end
   end
 
+  // Hold a write of 1 to STATUS bit 0 until a copy starts
+  // The copy that starts next flips the clear toggle and carries it, so
+  // every such write reaches the core, however many fall before that copy.
+  // A write in the cycle of a copy start waits for the copy that it queues.
+  always_ff @(posedge apb_pclk) begin
+    if (!apb_reset_n) begin
+      clear_pending_q <= 1'b0;
+    end else if (write_error_clear) begin
+      clear_pending_q <= 1'b1;
+    end else if (copy_start) begin
+      clear_pending_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge apb_pclk) begin
+    if (!apb_reset_n) begin
+      clear_toggle_q <= 1'b0;
+    end else if (copy_start && clear_pending_q) begin
+      clear_toggle_q <= !clear_toggle_q;
+    end
+  end
+
   // Mark the first copy after reset, whose toggle restarts from zero
   always_ff @(posedge apb_pclk) begin
     if (!apb_reset_n) begin
@@ -211,7 +230,7 @@ module zenc_apb
   // short is still being taken by the core.
   always_ff @(posedge apb_pclk) begin
     if (copy_start) begin
-      config_transfer_q <= {toggle_restart_q, clear_toggle_q, depth_level_q, depth_thresh_q, huf_min_q, ctrl_q};
+      config_transfer_q <= {toggle_restart_q, clear_toggle_q ^ clear_pending_q, depth_level_q, depth_thresh_q, huf_min_q, ctrl_q};
     end
   end
 
@@ -269,11 +288,12 @@ module zenc_apb
   end
 
   // Select the read value
-  // A cleared error reads 0 at once: an error copy that the core sent before
-  // it saw the latest clear toggle is not shown.
+  // A cleared error reads 0 at once: while a clear waits for its copy, and
+  // while the status copy holds an older clear toggle than the last one sent,
+  // the error is not shown.
   // After an APB reset the copy counts as pending until its answer is loaded.
   assign copy_pending = copy_wanted_q || config_request_q || status_hold_q;
-  assign error_visible = status_error_q && status_toggle_q == clear_toggle_q;
+  assign error_visible = status_error_q && status_toggle_q == clear_toggle_q && !clear_pending_q;
 
   always_comb begin
     address_mapped = 1'b1;

@@ -339,12 +339,13 @@ module zenc_tb;
           item_name.push_back("");
           fields = -1;
         end
-        "W", "Q", "U", "P", "T", "Y", "V", "F", "G", "J": begin
+        "W", "I", "Q", "U", "P", "T", "Y", "V", "F", "G", "J": begin
           a = 0;
           b = 0;
           c = 0;
           d = 0;
           if (line[0] == "W") fields = ($sscanf(line, "W %h %h %d", a, b, c) == 3) ? -1 : 0;
+          if (line[0] == "I") fields = ($sscanf(line, "I %h %h %d", a, b, c) == 3) ? -1 : 0;
           if (line[0] == "Q") fields = ($sscanf(line, "Q %h %h %h %d", a, b, c, d) == 4) ? -1 : 0;
           if (line[0] == "U") fields = ($sscanf(line, "U %h %h %h", a, b, c) == 3) ? -1 : 0;
           if (line[0] == "P") fields = ($sscanf(line, "P %d", a) == 1) ? -1 : 0;
@@ -828,10 +829,11 @@ module zenc_tb;
                     32'(item_e[index]));
         join_none
       end
-      "W": begin
+      "W", "I": begin
         wait (!apb_resetting);
         doing = $sformatf("APB write %03h", item_a[index]);
-        apb_transfer(1'b1, 12'(item_a[index]), 32'(item_b[index]), 1'b0, rdata, error);
+        // I starts its setup phase in the cycle after the transfer before it completed
+        apb_transfer(1'b1, 12'(item_a[index]), 32'(item_b[index]), item_kind[index] == "I", rdata, error);
         if (error != (item_c[index] != 0)) begin
           fail($sformatf("APB write %03h: pslverr %0d, expected %0d", item_a[index], error, item_c[index]));
         end
