@@ -88,7 +88,7 @@ literal         byte k at ``lit_data[8k+7:8k]``
 The offset value is the Zstandard offset value (1 to 3 repeat offsets, otherwise offset + 3). The
 match finder keeps the repeat-offset history, and the encoder never reads it. When both streams of
 block N have ended, the input unit sends exactly one sideband word for block N. ``mf_valid`` is high
-at most 15 cycles after the cycle in which the later stream's last word is taken. The match finder
+at most 16 cycles after the cycle in which the later stream's last word is taken. The match finder
 starts block N+1 only after that word, so output order equals input order.
 
 * ``mf_raw`` = 0 accepts block N. ``mf_depth`` is the search depth for the next block.
