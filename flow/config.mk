@@ -82,6 +82,11 @@ export SCAN_CHAINS_APB = 1
 export SCAN_CHAIN_LIMIT = 1500
 export SCAN_SYNC_PATTERNS = *sync_stage1*
 export POST_GLOBAL_PLACE_TCL = $(FLOW_SCRIPTS)/scan_stitch.tcl
+# Buffers that drive a farther macro's branch from a nearer macro's pin net
+# move in front of the nearer macro's pins before the detailed placement
+# (resize_post.tcl), so that the cells on a macro's pins sit on the side
+# its pins face.
+export POST_RESIZE_TCL = $(FLOW_SCRIPTS)/resize_post.tcl
 export POST_DETAIL_PLACE_TCL = $(FLOW_SCRIPTS)/place_report.tcl
 # Repair slew and load against limits cut by the wire estimates' error.
 # On route-02 the 33 pins over the slew limit read 6 to 25% lower on

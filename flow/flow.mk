@@ -42,7 +42,7 @@ FLOW_FLOORPLAN_INPUTS = $(FLOW_STAMPS)/synth.sha $(FLOW_SDC) \
   $(addprefix $(FLOW_SCRIPT_DIR)/,floorplan.tcl floorplan_plan.tcl pins.tcl scan_swap.tcl \
   macros.tcl tapcell.tcl pdn.tcl pdn_check.tcl)
 FLOW_PLACE_INPUTS = $(FLOW_STAMPS)/floorplan.sha $(FLOW_SDC) \
-  $(addprefix $(FLOW_SCRIPT_DIR)/,scan_stitch.tcl place_report.tcl)
+  $(addprefix $(FLOW_SCRIPT_DIR)/,scan_stitch.tcl resize_post.tcl floorplan_plan.tcl place_report.tcl)
 FLOW_CTS_INPUTS = $(FLOW_STAMPS)/place.sha $(FLOW_SDC) \
   $(addprefix $(FLOW_SCRIPT_DIR)/,cts_pre.tcl cts_post.tcl clock_eco.tcl stage_report.tcl)
 FLOW_GRT_INPUTS = $(FLOW_STAMPS)/cts.sha $(FLOW_SDC) \
