@@ -11,9 +11,20 @@
 # the long paths, as long as that slack is at least DRT_HOLD_SETUP_FLOOR.
 # Every other cell stays locked while the buffers are legalized, and only
 # their nets are routed globally again.
+# On closure pass 7 the same bits came to global route at -116.9 ps at SS
+# and -93.6 ps at FF, each with dozens of short branches, and 12 rounds of
+# one buffer a branch left -43.9 ps at SS and -58.2 ps at FF: each bit had
+# more failing branches than the 200 paths then taken from each endpoint in
+# a round, so the worst moved a few ps a round. Each round now takes up to
+# 1,000 paths an endpoint. A branch more
+# than DRT_HOLD_DEEP ps under the margin now takes two buffers in a round,
+# and the rounds run up to DRT_HOLD_ROUNDS; two BUFx2 RVT stay well inside
+# the setup floor.
 set block [ord::get_db_block]
 set margin $::env(DRT_HOLD_MARGIN)
 set setup_floor $::env(DRT_HOLD_SETUP_FLOOR)
+set rounds $::env(DRT_HOLD_ROUNDS)
+set deep $::env(DRT_HOLD_DEEP)
 set buffer_cell BUFx2_ASAP7_75t_R
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
@@ -55,7 +66,7 @@ global_route -start_incremental
 # mux chain, so each round takes every path under the margin to each failing
 # endpoint and buffers each path on its pin with the most setup slack.
 set added 0
-for {set round 1} {$round <= 12} {incr round} {
+for {set round 1} {$round <= $rounds} {incr round} {
   set ends [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 \
     -slack_max $margin -sort_by_slack]
   set endpoints {}
@@ -72,8 +83,8 @@ for {set round 1} {$round <= 12} {incr round} {
     # A query of setup slack leaves the search's paths stale, so each
     # path's input pins are listed first
     set branches {}
-    foreach path [find_timing_paths -to [get_pins $endpoint] -path_delay min -group_path_count 200 \
-                    -endpoint_path_count 200 -slack_max $margin] {
+    foreach path [find_timing_paths -to [get_pins $endpoint] -path_delay min -group_path_count 1000 \
+                    -endpoint_path_count 1000 -slack_max $margin] {
       set inputs {}
       foreach point [lrange [get_property $path points] 1 end-1] {
         set pin [get_property $point pin]
@@ -106,6 +117,15 @@ for {set round 1} {$round <= 12} {incr round} {
     set name drt_hold_$added
     insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $pin] -buffer_name $name -net_name ${name}_net
     incr added
+    if { $hold < $margin - $deep } {
+      # The buffer just put in now drives the pin
+      set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"]
+      set first [get_full_name [get_cells -of_objects $driver]]
+      set name drt_hold_$added
+      insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $first/A] -buffer_name $name \
+        -net_name ${name}_net
+      incr added
+    }
   }
   estimate_parasitics -global_routing
   puts [format "drt_pre: round %d, %d endpoints under %s ps, %d buffers, worst hold now %.1f ps" $round \
