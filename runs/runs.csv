@@ -134,3 +134,14 @@ eco_setup-06,48a8cf3,setup ECO of the closing run,8.6,0,3.5,,,,134952,applied ec
 signoff-12,873526d,sign-off of closure pass 6's layout (release 1.2),8.6,0,3.5,,0,19150,134952,make signoff SIGNOFF_FLAGS=--record 06:30 to 07:06: SIGNOFF PASS with 28 passed; port skew 57.7 ps SS (a literal-queue register) 41.1 TT and 31.6 FF against 62.5 with u_input.of_copy[26][3] at -9.4 ps SS; clock slew 54.5 ps TT; IR 1.75% VDD and 1.66% VSS; 80.0 mW; wire 743529 um; own checks: floorplan 99 of 100 with macro lit_buf1 pins failed (224 west and 160 east) so make exits 2; SLVT 8269 of 134952; 5597 scan bits; four-state check passes
 views-04,873526d,hand-off views of the final layout,,,,,,,,make views from signoff-12's final layout 06:31 to 06:38 beside the sign-off run: GDS 170052998 bytes; LEF; Liberty at SS and FF; netlist; SPEF; SDC of func shift and capture; pin table doc/integration_pins.inc unchanged (466 pins on 33 ports and 36 supply straps)
 signoff-13,3d8f0ae,release bars on the final layout of signoff-12,8.6,0,3.5,,0,19150,134952,signoff run signoff/kilkee_zenc.toml --release -j 8 --out build/signoff/release 07:06 to 07:49: SIGNOFF PASS with 29 passed (record 20 of 20 against signoff-12's figures); report.json release true
+rtl-07,working tree after 3453751,RTL mend and its bench case,,,,,,,,tests/run_bench.sh apb lanes_two: both fail on the RTL of ab46924 (STATUS read 00007503 and 00005e03 where bits 1:0 must read 10 after two back-to-back writes of 1 to STATUS during a pending copy) and pass on the mended RTL; make test passes (bench 16 of 16 items; mutants 30 of 30 and 16 of 20 with survivors 92 94 98 106)
+synth-10,5cd6395,synthesis,,,,,,24027,110198,closure pass 7 on the RTL of 8332a7c (make grt FLOW_RUN=base at 8 threads from a build folder whose stamps the RTL change voided); 10:52 to 10:57
+place-21,5cd6395,detail place,-267.1,-7032,-15.1,,,16961,108629,closure pass 7; resize_post.tcl moved 126 branch buffers (115 in front of lit_buf1 10 of seq_buf1 1 of code2); own floorplan check on 3_place.odb: 99 passed 0 failed 1 open (seq_buf1 pins 2904 west 2169 east with the clock net before the tree; lit_buf1 114 west 5008 east); placement ended 11:08
+cts-16,5cd6395,clock tree and repair,0.0,0,-99.4,,,19031,133170,closure pass 7; late-port step 29 branches; early-port step hit its six-round cap: 114 BUFx4/BUFx8 LVT buffers before 276 registers with the port-register mean from 544.5 to 569.7 ps (-50.5 to +55.4 ps from it on estimates; the whole-register mean that sign-off uses read 527.8 ps); hold -127.5 SS and -99.4 FF before global route; 11:08 to 11:24
+grt-15,5cd6395,global route and repair,0.0,0,-93.6,0,,19388,137932,closure pass 7; no overflow (22.17% of the resource); hold repair put in 552 buffers and RSZ-0064 left u_cost.u_fse.e1_count bits at -116.9 ps SS and -93.6 ps FF (TNS -694 and -594): captured from clkbuf_leaf_48_clk_regs at 683.9 ps behind slow stages of the register tree (clkbuf_3_7_0 86.6 ps) and launched from the gated copy_clk at 392.0 ps; 11:24 to 12:21
+route-12,eff94fe,hold hook and detailed route,0.0,0,12.8,,0,19634,141296,closure pass 7; drt_pre.tcl at a 15 ps margin with 1000 paths an endpoint and two buffers on a branch more than 30 ps under it: 3364 BUFx2 RVT buffers in 40 rounds (hold +22.4 SS and +13.2 FF on estimates; setup +20.2 SS unchanged); detailed route 33900 then 3345 then 1714 then 19 then 4 then 4 then 0 violations in 1 h 42 min at a 46.9 GB peak; two earlier starts of the stage on 5cd6395 (12 rounds of 200 paths left -43.9 SS and -58.2 FF) and with 40 rounds at 200 paths (-78.1 ps after five rounds) were stopped before detailed routing; stage 12:41 to 14:23
+finish-10,eff94fe,finish and GDS,,,,,,19634,141296,closure pass 7: finished layout and GDS at 14:28
+eco-13,eff94fe,ECO of the closing run,-11.5,-16.1,3.8,,,,141296,make signoff SIGNOFF_FLAGS=--record ran it on from finish-10: extracted setup -11.5 ps SS (TNS -16.1) and hold -1.7 ps FF in func and capture; late-port step 0 branches (g_lane[2] half_word[3] has no ancestor nearer the mean); 4 hold swaps (SDFHx1 LVT to RVT); no buffer; no cell moved and no route; hold +3.8 ps FF
+eco_setup-07,eff94fe,setup ECO of the closing run,5.7,0,3.8,,,,141296,applied eco-13's 4 hold swaps; swapped 3 cells for faster twins (OR3x1 into u_cost.u_fse.present_high[1] -11.5 to +10.5 ps; AO21x1 and OA211x2 into u_out_buf wd_in[70] and wd_in[54]); setup +5.7 ps SS; 0 endpoints miss setup
+views-05,eff94fe,hand-off views of the final layout,,,,,,,,make views beside signoff-14 from 14:55 to 15:03: every view written; the pin table unchanged; clk insertion 336 to 615 ps SS and 207 to 364 ps FF; clk to out_valid 705 and 701 ps SS; reference registers u_input.g_ll_bin[12].bin_count[8] (func and capture) and u_apb.depth_thresh[15] (shift) for clk and u_apb.config_transfer_q[46] for apb_pclk
+signoff-14,eff94fe,sign-off of closure pass 7's layout,5.7,0,3.4,,0,19634,141296,make signoff SIGNOFF_FLAGS=--record 14:29 to 15:31 with eco-13 and eco_setup-07: SIGNOFF FAIL with 27 passed and clocks failed (port skew g_lane[2].u_lane.g_half[5].half_word[3] 70.7 ps after the mean at SS against 62.5; clock slew 61.3 ps at TT on u_huf_build.count_store[158] with 12 of 23665 pins over in each mode); IR 1.75% VDD and 1.66% VSS; 80.2 mW; wire 769460 um; own checks: floorplan 99 of 100 with utilization failed (58.79% against 51 to 58%) and lit_buf1 pins passed (7 west 362 east); SLVT 8060 of 141296; 5596 scan bits; four-state check passes; make exits 2
