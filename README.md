@@ -6,97 +6,111 @@ prices every literal and sequence mode, builds the Huffman and FSE tables and se
 Zstandard block on a 128-bit stream. It is hardened as one flat block on ASAP7 with a restricted cell
 list at 800 MHz, with 13 SRAM macros, in a die of 265.842 x 190.620 um.
 
-![routed layout of release 1.2: the 13 macros, the M9 straps and the routing](runs/finish-09.png)
+![routed layout of closure pass 7: the 13 macros, the M9 straps and the routing](runs/finish-10.png)
 
-The picture is the routed layout of release 1.2 (run finish-09, closure pass 6), drawn from the
-ECO's GDS by `make route_image`.
+The picture is the routed layout of closure pass 7 (run finish-10), the layout of the current RTL,
+drawn from the ECO's GDS by `make route_image`.
 
 ## Status
 
-**Release 1.2 (tag `v1.2`) is signed off.** The closing run signoff-12 (`make signoff
-SIGNOFF_FLAGS=--record` at commit 873526d) gave:
+**The current design is not signed off.** Its closing run signoff-14 (`make signoff
+SIGNOFF_FLAGS=--record` at commit eff94fe, on closure pass 7's layout) gave SIGNOFF FAIL with one
+check failed, and the project's floorplan check failed one item beside it:
 
-    SIGNOFF PASS kilkee_zenc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+- `clocks`, port skew: `g_lane[2].u_lane.g_half[5].half_word[3]`, the head of scan chain 9 on a
+  gated Huffman-lane tree, reads 70.7 ps after the mean clock arrival at SS against 62.5 ps; 1 of
+  579 port registers over. Neither port-clock step of the flow found a branch for it: its leaf
+  net has no ancestor nearer the mean.
+- `clocks`, clock slew at TT: 61.3 ps at `u_huf_build.count_store[158]` against 60 ps, 12 of
+  23,665 clock pins over, in each mode.
+- Floorplan check, utilization: 58.79% of the core on the final layout against the check's band of
+  51 to 58%. The cause is the 3,364 hold buffers that the hook ahead of detailed routing put in to
+  mend `u_cost.u_fse.e1_count` (route-12): the clock tree captured those bits on a leaf some 156 ps
+  after the mean, behind slow stages of the register tree, while their short paths start at the
+  histogram copies on the early gated tree `u_input.copy_clk` (cts-16, grt-15).
 
-and `signoff run --release` on the same layout passed the release bars too, with its record of 20
-figures equal to signoff-12's (signoff-13: `SIGNOFF PASS kilkee_zenc: 29 passed`).
-Release 1.2 is the current RTL, which mends four faults of release 1.1's RTL (commit ed56253,
-`runs/rtl-06.rst`): at `HUF_LANES` = 2 every Huffman block after the first was corrupt; the first
-literal-length table choice after power-up read an unreset flop; blocks taken in the first cycles
-after `rst_n` were priced with the register reset values; and after `apb_presetn` STATUS could show
-the ratio with the error bit clear while the error was set. Closure pass 5 took it through the whole
-flow (`runs/closure-05.rst`), and closure pass 6 built the clock tree and everything after it again
-(`runs/closure-06.rst`). `runs/signoff.csv` holds signoff-12's figures.
+Every other check of signoff-14 passed, and the project's other checks passed beside it, the
+`lit_buf1` pin-side item of the floorplan check among them. `runs/closure-07.rst` is the record of
+the pass.
 
-The project's own checks passed beside it, but for the `lit_buf1` pin-side item of the floorplan
-check: 224 of the cells on the macro's pins lie west of its east-facing pins, 160 east. The
-placement, which decides it, is that of closure pass 5.
+The current RTL mends a fault of every earlier release (commit 8332a7c, `runs/rtl-07.rst`): two
+writes of 1 to STATUS bit 0 while a copy was pending put the clear toggle back, so the error was
+never cleared. A write of 1 now sets a flag that the next copy carries as one clear. It also
+carries release 1.2's four mends of release 1.1's RTL (commit ed56253, `runs/rtl-06.rst`).
 
-How the two passes got here:
+The releases before it:
 
-- Pass 5's global-route repair left five bits of `u_cost.u_fse.e1_count` under hold at FF. They are
-  captured soon after the early gated tree `u_input.copy_clk` launches the histogram copies into one
-  mux chain whose pins also end a setup path with 22 ps to spare. A hook ahead of detailed routing
-  (`flow/scripts/drt_pre.tcl`) buffers each short branch on its pin with the most setup slack
-  (216 buffers in pass 6, route-11).
-- Pass 5's closing run failed one item: port skew at `u_input.of_copy[26][3]`, the head of scan
-  chain 15, which lies on that early gated tree, 90.7 ps before the mean of the 579 port registers at
-  SS against 62.5 ps (signoff-11). The clock tree stage now puts each port register more than 45 ps
-  before the mean behind buffers on its own leaf until it is within 20 ps
-  (`delay_early_port_clocks` in `flow/scripts/clock_eco.tcl`, cts-15): three registers on seven
-  buffers. That register then read 9.4 ps early at SS, and the port skew was 57.7 ps at SS, 41.1 ps
-  at TT and 31.6 ps at FF (signoff-12).
-- The ECO needed five swaps for slower twins and no buffer (eco-12); the setup ECO swapped none
-  (eco_setup-06).
+- Release 1.2 (tag `v1.2` at commit ab46924, signoff-12 and signoff-13) is not signed off: the
+  sign-off command passed on its layout, but the floorplan check failed its `lit_buf1` pin-side
+  item (224 of the cells on the macro's pins west of its east-facing pins, 160 east). Its RTL has
+  the STATUS fault above.
+- Release 1.1 (tag `v1.1` at commit 0c0d0a2, signoff-09) is signed off, and its RTL has the STATUS
+  fault and the four faults that release 1.2 mended.
+- Release 1.0 (tag `v1.0` at commit 97817b2, signoff-05) is not signed off.
+
+What closure pass 7 changed in the flow:
+
+- A hook after the resize step (`flow/scripts/resize_post.tcl`) moves each buffer that a macro's
+  pin net hangs behind the macro, and that drives another macro's pin, in front of the macro's
+  pins. The resize step had buffered the shared write data of the two literal buffers towards
+  `lit_buf0` from behind `lit_buf1`. `lit_buf1`'s item now reads 7 cells west and 362 east.
+- The hold hook ahead of detailed routing (`flow/scripts/drt_pre.tcl`) now takes up to 1,000 paths
+  an endpoint and runs up to 40 rounds, with two buffers on a branch more than 30 ps under its
+  margin. At 200 paths and 12 rounds it had left -58.2 ps at FF on this tree.
 
 What stays open, each written down with its reason:
 
-- The `lit_buf1` pin-side item of the floorplan check fails on the final layout, and the `seq_buf1`
-  item stays open on the placed database that CI checks (2,922 cells west of 5,046).
-- The port-skew margin is thin: the literal-queue registers on their gated trees read up to
-  57.7 ps before the mean at SS, 4.8 ps inside the limit, and `g_lane[1]`'s `half_word[1]` 55.5 ps
-  after it. Delaying those registers in the tree stage moved the mean with them (clockprobe-04), so
-  they are left as they are.
+- The three items above. The two clock items and the utilization item all come from the clock
+  tree that the tree stage built on this placement (cts-16). Mending them means building the tree
+  and everything after it again, with the gated `copy_clk` tree and the late register-tree
+  branch balanced in the tree stage, which this pass did not try.
+- The port-clock steps of the tree stage and the ECO measure against the mean of the 579 port
+  registers, while sign-off measures each one against the mean of all 23,433 registers of `clk`.
+  On release 1.2's layout the port registers read 23 ps after the whole mean on the flow's
+  estimates and 17 ps before it on sign-off's extraction (closure-07). The steps were left as they
+  are.
+- The `seq_buf1` pin-side item of the floorplan check stays open on the placed database that CI
+  checks (2,904 cells west of 5,073, nearly all on the clock net before the tree); it passes on
+  the final layout (111 west, 166 east).
 - The ECO's detailed router has not converged on this block when the ECO adds buffers (eco-08),
   and in the session that swaps cells the extractor leaves out the nets on those cells (eco-09).
 - Mutants 92, 94, 98 and 106 survive with their written reasons in `doc/design_review.rst`, and
   design-review row D5 stays open.
-- Release 1.1 (tag `v1.1` at commit 0c0d0a2, signoff-09) and release 1.0 (tag `v1.0` at commit
-  97817b2, signoff-05, not signed off) carry the four RTL faults above.
+- `signoff run --release` was not run on this layout.
 
 ## Targets and results
 
-Every figure below comes from release 1.2's layout: the closing run signoff-12 (`make signoff
-SIGNOFF_FLAGS=--record` at commit 873526d, with the ECO eco-12, the setup ECO eco_setup-06 and the
-project's own checks beside `signoff run`), and the stages before it, synth-09 to finish-09. The
-runs are in `runs/runs.csv`, with records in `runs/closure-05.rst`, `runs/closure-06.rst` and
-`runs/rtl-06.rst`.
+Every figure below comes from closure pass 7's layout, the layout of the current RTL, which is not
+signed off: the closing run signoff-14 (`make signoff SIGNOFF_FLAGS=--record` at commit eff94fe,
+with the ECO eco-13, the setup ECO eco_setup-07 and the project's own checks beside `signoff run`),
+and the stages before it, synth-10 to finish-10. The runs are in `runs/runs.csv`, with records in
+`runs/closure-07.rst` and `runs/rtl-07.rst`. Misses are in bold.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Function | exact Zstandard blocks | 12 of 12 bench runs pass, byte for byte against the model, with each build's length equal to the cycle model's (bench check, 16 of 16 items); the final netlist passes the same runs in gate-level simulation (24 of 24 items); the two-lane case passes on a copy of the RTL at `HUF_LANES` = 2 | signoff-12, rtl-06 |
-| Block interval at four lanes | at most 2,048 cycles | 826 cycles (text with matches), 1,826 paced at the delivery bound | bench of signoff-12 |
-| Build stage | at most 1,000 cycles | 645 cycles at worst by the exact cycle model, which the bench holds each build to | `model/zenc_cycles.py`, bench of signoff-12 |
-| Cells | about 50,000 (at most 100,000 by the limits) | 110,362 synthesized; 134,952 on the final layout | synth-09, signoff-12 |
-| SLVT share | at most 25% | 6.1% of logic cells (8,269 of 134,952) | `scripts/check_cells.tcl` in signoff-12 |
-| Die outline | 50,600 to 50,700 um2 at 1.38 to 1.42 | 50,674.8 um2, 265.842 x 190.620 um (1.395), fixed at RTL freeze | signoff-12 |
-| Core clock, SS 0.63 V 100 C | 800 MHz | met in every mode at every corner on extraction; worst setup slack +8.6 ps (`func`, SS), with no setup swap | eco_setup-06, signoff-12 |
-| Reset to `apb_pready` | within one APB period | met in every mode under its 10 ns bound | signoff-12 |
-| Hold, SS and FF | no negative slack | met in every mode at every corner, on extraction; worst +3.5 ps (`func`, FF), after the ECO's five same-footprint swaps (+0.9 ps before them) | eco-12, signoff-12 |
-| Slew, capacitance | within Liberty's limits | no pin over either limit at any corner (19 of 19 items) | signoff-12 |
-| Clock slew at TT | at most 60 ps | 54.5 ps at most | signoff-12 |
-| Port buffers | a buffer at every port | passes | signoff-12 |
-| Routing | M2 to M7, no overflow, no DRC | global route without overflow (21.89% of the resource); detailed routing ends with no violation; sign-off's `routing` check passes (0 opens, 0 shorts, 0 violations) | grt-14, route-11, signoff-12 |
-| DRC | no marker beyond a stock block's | none beyond a stock block's (108 of 540 windows, the deck's sample) | signoff-12 |
-| LVS (metal traced to cell pins; the kit has no deck) | no difference | passes (7 of 7 items) | signoff-12 |
-| Static IR drop | at most 3% per rail | 1.75% (VDD) and 1.66% (VSS) at the workload's 80.0 mW | signoff-12 |
-| Netlist against RTL | equal | `rtl` check passes (7 of 7 items: 177 of 177 outputs and 23,765 of 23,796 registers proved equal, 31 compare points resting on 20,000 random cycles, 0 differences in 64 random runs) | signoff-12 |
-| Cells outside the approved list | none in the routed database | none, and no SLVT cell on any of the 2,313 clock nets | `scripts/check_cells.tcl` in signoff-12 |
-| Port registers | within 62.5 ps of the mean clock arrival | 57.7 ps at SS, 41.1 ps at TT and 31.6 ps at FF (a literal-queue register each time) | signoff-12 |
-| Scan | 17 chains, every chain shifts | 9 x 1,464, 7 x 1,465 and 1 x 229 flops; 5,597 bits shifted through all 17 chains with their port buffers | `scripts/check_scan.sh` in signoff-12 |
-| Mutants | 85% of 30 and 70% of 20 | 30 of 30 and 16 of 20 caught (2 of 2 items); survivors 92, 94, 98 and 106 keep their written reasons | signoff-12 |
-| Coverage | 90% of lines and branches | 99.3% of lines and 98.3% of branches (3 of 3 items) | signoff-12 |
-| Floorplan targets | utilization, aspect, pins, keep-outs, layers, chains | **99 of 100** items pass on the final layout; the `lit_buf1` pin-side item fails | `scripts/check_floorplan.tcl` in signoff-12 |
+| Function | exact Zstandard blocks | 12 of 12 bench runs pass, byte for byte against the model, with each build's length equal to the cycle model's (bench check, 16 of 16 items); the final netlist passes the same runs in gate-level simulation (24 of 24 items); the two-lane case passes on a copy of the RTL at `HUF_LANES` = 2 | signoff-14, rtl-07 |
+| Block interval at four lanes | at most 2,048 cycles | 826 cycles (text with matches), 1,826 paced at the delivery bound | bench of signoff-14 |
+| Build stage | at most 1,000 cycles | 645 cycles at worst by the exact cycle model, which the bench holds each build to | `model/zenc_cycles.py`, bench of signoff-14 |
+| Cells | about 50,000 (at most 100,000 by the limits) | 110,198 synthesized; 141,296 on the final layout, 3,364 of them hold buffers of the route stage | synth-10, route-12, signoff-14 |
+| SLVT share | at most 25% | 5.7% of logic cells (8,060 of 141,296) | `scripts/check_cells.tcl` in signoff-14 |
+| Die outline | 50,600 to 50,700 um2 at 1.38 to 1.42 | 50,674.8 um2, 265.842 x 190.620 um (1.395), fixed at RTL freeze | signoff-14 |
+| Core clock, SS 0.63 V 100 C | 800 MHz | met in every mode at every corner on extraction; worst setup slack +5.7 ps (`func`, SS), after three setup swaps (-11.5 ps before them) | eco_setup-07, signoff-14 |
+| Reset to `apb_pready` | within one APB period | met in every mode under its 10 ns bound | signoff-14 |
+| Hold, SS and FF | no negative slack | met in every mode at every corner, on extraction; worst +3.4 ps, after the ECO's four same-footprint swaps (-1.7 ps before them) | eco-13, signoff-14 |
+| Slew, capacitance | within Liberty's limits | no pin over either limit at any corner (19 of 19 items) | signoff-14 |
+| Clock slew at TT | at most 60 ps | **61.3 ps at `u_huf_build.count_store[158]`; 12 of 23,665 clock pins over** | signoff-14 |
+| Port buffers | a buffer at every port | passes | signoff-14 |
+| Routing | M2 to M7, no overflow, no DRC | global route without overflow (22.17% of the resource); detailed routing ends with no violation; sign-off's `routing` check passes (0 opens, 0 shorts, 0 violations) | grt-15, route-12, signoff-14 |
+| DRC | no marker beyond a stock block's | none beyond a stock block's (108 of 540 windows, the deck's sample) | signoff-14 |
+| LVS (metal traced to cell pins; the kit has no deck) | no difference | passes (7 of 7 items) | signoff-14 |
+| Static IR drop | at most 3% per rail | 1.75% (VDD) and 1.66% (VSS) at the workload's 80.2 mW | signoff-14 |
+| Netlist against RTL | equal | `rtl` check passes (7 of 7 items: 177 of 177 outputs and 23,760 of 23,797 registers proved equal, 37 compare points resting on 20,000 random cycles, 0 differences in 64 random runs) | signoff-14 |
+| Cells outside the approved list | none in the routed database | none, and no SLVT cell on any of the 2,417 clock nets | `scripts/check_cells.tcl` in signoff-14 |
+| Port registers | within 62.5 ps of the mean clock arrival | **70.7 ps at SS** (`g_lane[2].u_lane.g_half[5].half_word[3]`, 1 of 579 over); 48.5 ps at TT and 40.2 ps at FF | signoff-14 |
+| Scan | 17 chains, every chain shifts | 9 x 1,464, 7 x 1,465 and 1 x 230 flops; 5,596 bits shifted through all 17 chains with their port buffers | `scripts/check_scan.sh` in signoff-14 |
+| Mutants | 85% of 30 and 70% of 20 | 30 of 30 and 16 of 20 caught (2 of 2 items); survivors 92, 94, 98 and 106 keep their written reasons | signoff-14 |
+| Coverage | 90% of lines and branches | 99.3% of lines and 98.3% of branches (3 of 3 items) | signoff-14 |
+| Floorplan targets | utilization, aspect, pins, keep-outs, layers, chains | **99 of 100** items pass on the final layout; **utilization 58.79%** against the band of 51 to 58%; the `lit_buf1` pin-side item passes (7 cells west, 362 east) | `scripts/check_floorplan.tcl` in signoff-14 |
 
 ## Using it
 
@@ -114,7 +128,7 @@ never committed.
 | `make eco` | the ECO on the finished layout's extraction: slew and load repair; hold judged in each mode of sign-off and mended first by swapping cells on the failing path for their slower twins of the same outline (no cell moves, no wire changes), then by hold buffers only where hold still misses, rerouted where a net changes; LVT clock cells as a guard and port-register clock branches; then the setup ECO, which applies those swaps and swaps cells on paths under 5 ps of setup for their faster twins of the same footprint; written as a layout of its own (`base_eco`) |
 | `make views` | the hand-off views of the final layout under `build/views`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and each mode's SDC |
 | `make rtl_replay` | the RTL and the synthesized netlist in lock step over the bench's runs |
-| `make signoff` | everything from a clean checkout to GDS and the ECO (run again, at most twice, while it names nets that it must route again), then the project's own checks on the routed database and `signoff run` in every mode (`SIGNOFF_FLAGS=--record` records the closing run's figures in `runs/signoff.csv`); the project's own checks run beside the sign-off command; it runs outside CI. On this machine the stages through the finished layout took 3 h 36 min from an empty build folder, 36 min of it in a route stage that was stopped and started again, with a 43.9 GB peak in detailed routing (synth-09 to finish-08), and the closing run with those stages kept 49 min (signoff-11); from the clock tree on, the stages through the ECO took 3 h 9 min (cts-15 to eco_setup-06) and the closing run after them 36 min (signoff-12); release 1.0's run from a clean clone took 7 h 31 min on an earlier machine (release-01) |
+| `make signoff` | everything from a clean checkout to GDS and the ECO (run again, at most twice, while it names nets that it must route again), then the project's own checks on the routed database and `signoff run` in every mode (`SIGNOFF_FLAGS=--record` records the closing run's figures in `runs/signoff.csv`); the project's own checks run beside the sign-off command; it runs outside CI. On this machine the stages from synthesis through the finished layout took 3 h 36 min (synth-10 to finish-10, 10:52 to 14:28), 19 min of it in two starts of the route stage that were stopped before detailed routing, with a 46.9 GB peak in detailed routing of the 47 GB machine (route-12); the closing run after them, with the ECO, took 1 h 2 min (signoff-14); release 1.0's run from a clean clone took 7 h 31 min on an earlier machine (release-01) |
 
 ## Own checks
 
