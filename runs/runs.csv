@@ -139,7 +139,7 @@ synth-10,5cd6395,synthesis,,,,,,24027,110198,closure pass 7 on the RTL of 8332a7
 place-21,5cd6395,detail place,-267.1,-7032,-15.1,,,16961,108629,closure pass 7; resize_post.tcl moved 126 branch buffers (115 in front of lit_buf1 10 of seq_buf1 1 of code2); own floorplan check on 3_place.odb: 99 passed 0 failed 1 open (seq_buf1 pins 2904 west 2169 east with the clock net before the tree; lit_buf1 114 west 5008 east); placement ended 11:08
 cts-16,5cd6395,clock tree and repair,0.0,0,-99.4,,,19031,133170,closure pass 7; late-port step 29 branches; early-port step hit its six-round cap: 114 BUFx4/BUFx8 LVT buffers before 276 registers with the port-register mean from 544.5 to 569.7 ps (-50.5 to +55.4 ps from it on estimates; the whole-register mean that sign-off uses read 527.8 ps); hold -127.5 SS and -99.4 FF before global route; 11:08 to 11:24
 grt-15,5cd6395,global route and repair,0.0,0,-93.6,0,,19388,137932,closure pass 7; no overflow (22.17% of the resource); hold repair put in 552 buffers and RSZ-0064 left u_cost.u_fse.e1_count bits at -116.9 ps SS and -93.6 ps FF (TNS -694 and -594): captured from clkbuf_leaf_48_clk_regs at 683.9 ps behind slow stages of the register tree (clkbuf_3_7_0 86.6 ps) and launched from the gated copy_clk at 392.0 ps; 11:24 to 12:21
-route-12,eff94fe,hold hook and detailed route,0.0,0,12.8,,0,19634,141296,closure pass 7; drt_pre.tcl at a 15 ps margin with 1000 paths an endpoint and two buffers on a branch more than 30 ps under it: 3364 BUFx2 RVT buffers in 40 rounds (hold +22.4 SS and +13.2 FF on estimates; setup +20.2 SS unchanged); detailed route 33900 then 3345 then 1714 then 19 then 4 then 4 then 0 violations in 1 h 42 min at a 46.9 GB peak; two earlier starts of the stage on 5cd6395 (12 rounds of 200 paths left -43.9 SS and -58.2 FF) and with 40 rounds at 200 paths (-78.1 ps after five rounds) were stopped before detailed routing; stage 12:41 to 14:23
+route-12,eff94fe,hold hook and detailed route,0.0,0,12.8,,0,19634,141296,closure pass 7; drt_pre.tcl at a 15 ps margin with 1000 paths an endpoint and two buffers on a branch more than 30 ps under it: 3364 BUFx2 RVT buffers in 40 rounds (hold +22.4 SS and +13.2 FF on estimates; setup +20.2 SS unchanged); detailed route 33900 then 3345 then 1714 then 19 then 4 then 4 then 0 violations in 1 h 42 min at a 46.9 GB peak; two earlier starts of the stage were stopped: the first (12 rounds of 200 paths left -43.9 SS and -58.2 FF) in its first detailed-routing pass and the second (40 rounds at 200 paths; -78.1 ps after five rounds) in the hook; stage 12:41 to 14:23
 finish-10,eff94fe,finish and GDS,,,,,,19634,141296,closure pass 7: finished layout and GDS at 14:28
 eco-13,eff94fe,ECO of the closing run,-11.5,-16.1,3.8,,,,141296,make signoff SIGNOFF_FLAGS=--record ran it on from finish-10: extracted setup -11.5 ps SS (TNS -16.1) and hold -1.7 ps FF in func and capture; late-port step 0 branches (g_lane[2] half_word[3] has no ancestor nearer the mean); 4 hold swaps (SDFHx1 LVT to RVT); no buffer; no cell moved and no route; hold +3.8 ps FF
 eco_setup-07,eff94fe,setup ECO of the closing run,5.7,0,3.8,,,,141296,applied eco-13's 4 hold swaps; swapped 3 cells for faster twins (OR3x1 into u_cost.u_fse.present_high[1] -11.5 to +10.5 ps; AO21x1 and OA211x2 into u_out_buf wd_in[70] and wd_in[54]); setup +5.7 ps SS; 0 endpoints miss setup

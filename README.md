@@ -128,7 +128,7 @@ never committed.
 | `make eco` | the ECO on the finished layout's extraction: slew and load repair; hold judged in each mode of sign-off and mended first by swapping cells on the failing path for their slower twins of the same outline (no cell moves, no wire changes), then by hold buffers only where hold still misses, rerouted where a net changes; LVT clock cells as a guard and port-register clock branches; then the setup ECO, which applies those swaps and swaps cells on paths under 5 ps of setup for their faster twins of the same footprint; written as a layout of its own (`base_eco`) |
 | `make views` | the hand-off views of the final layout under `build/views`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and each mode's SDC |
 | `make rtl_replay` | the RTL and the synthesized netlist in lock step over the bench's runs |
-| `make signoff` | everything from a clean checkout to GDS and the ECO (run again, at most twice, while it names nets that it must route again), then the project's own checks on the routed database and `signoff run` in every mode (`SIGNOFF_FLAGS=--record` records the closing run's figures in `runs/signoff.csv`); the project's own checks run beside the sign-off command; it runs outside CI. On this machine the stages from synthesis through the finished layout took 3 h 36 min (synth-10 to finish-10, 10:52 to 14:28), 19 min of it in two starts of the route stage that were stopped before detailed routing, with a 46.9 GB peak in detailed routing of the 47 GB machine (route-12); the closing run after them, with the ECO, took 1 h 2 min (signoff-14); release 1.0's run from a clean clone took 7 h 31 min on an earlier machine (release-01) |
+| `make signoff` | everything from a clean checkout to GDS and the ECO (run again, at most twice, while it names nets that it must route again), then the project's own checks on the routed database and `signoff run` in every mode (`SIGNOFF_FLAGS=--record` records the closing run's figures in `runs/signoff.csv`); the project's own checks run beside the sign-off command; it runs outside CI. On this machine the stages from synthesis through the finished layout took 3 h 36 min (synth-10 to finish-10, 10:52 to 14:28), 19 min of it in two starts of the route stage that were stopped, the first in its first detailed-routing pass and the second in the hold hook, with a 46.9 GB peak in detailed routing of the 47 GB machine (route-12); the closing run after them, with the ECO, took 1 h 2 min (signoff-14); release 1.0's run from a clean clone took 7 h 31 min on an earlier machine (release-01) |
 
 ## Own checks
 
