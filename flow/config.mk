@@ -107,6 +107,25 @@ export CTS_CLUSTER_DIAMETER = 40
 # one leaf of closure pass 2 with a flop beyond 60 um missed the clock slew
 # limit at TT (signoff-06, slewprobe-01)
 export CTS_LEAF_SPAN_LIMIT = 55
+# A leaf of flops alone still reaching more than this, in um, after the move
+# is split in two (cts_post.tcl): on closure pass 7 a moved leaf 47.5 um from
+# its furthest flop read 61.3 ps at TT on the extraction (signoff-14); the
+# other two moved leaves reached 52.1 and 40.8 um.
+export CTS_LEAF_SPLIT_LIMIT = 35
+# Clock gates whose own flops' mean reads more than the limit before the
+# mean of all flops, in ps on estimates, get buffers in front until no more
+# than the target before it; those more than the late limit after it are fed
+# from higher in the tree (clock_eco.tcl). On the tree that closure pass 8
+# builds from place-21, before the completion steps, u_input's copy gate
+# read -110.4 ps with 1,210 flops, 16 more gates -52 to -112 ps, and 22 lane
+# half-word and histogram-bin gates +54 to +83 ps behind the tree builder's
+# delay strings. With these settings and the memory taps the completion
+# steps left the port registers -43.4 to +40.7 ps from the mean of all flops
+# and needed 2 early-port buffers; the steps of closure pass 7 left -41.3 to
+# +56.7 ps after 118 (ctsprobe-01).
+export CTS_GATE_EARLY_LIMIT = 50
+export CTS_GATE_EARLY_TARGET = 25
+export CTS_GATE_LATE_LIMIT = 50
 export SKIP_CTS_REPAIR_TIMING = 1
 # Port registers later than this after their mean on estimates get a branch
 # of their own after the tree. Sign-off allows 62.5 ps; on finish-05 the
@@ -136,16 +155,21 @@ export CTS_EARLY_PORT_TARGET = 20
 # sign-off passed them (signoff-06).
 export PORT_BRANCH_LATENESS = 30
 # Hold uncertainty at the memories' clock pins before routing, in ps: the
-# SDC's 10 and 35 more, so that with the 15 ps margin the memories' data
+# SDC's 10 and 38 more, so that with the 12 ps margin the memories' data
 # pins keep 50 ps on estimates, against a fall of up to 41 ps to the
 # extraction (signoff-02)
-export MEMORY_HOLD_UNCERTAINTY = 45
+export MEMORY_HOLD_UNCERTAINTY = 48
 # Hold margin for repair on estimates. Run signoff-01 missed hold at 7
 # endpoints at FF by up to 2.7 ps after repair with 15 ps, and the ECO
 # repairs those on the extraction. A margin of 20 ps put 27,098 endpoints,
 # mostly scan-shift paths, under repair after the tree and stopped it at
-# the buffer limit (RSZ-0060, 23,629 hold buffers).
-export HOLD_SLACK_MARGIN = 15
+# the buffer limit (RSZ-0060, 23,629 hold buffers). With 15 the final layout
+# of closure pass 7 carried 26,125 hold buffers (1,904 um2, 3.8% of the
+# core; areaprobe-01) and failed the floorplan check's utilization by 0.79
+# points (signoff-14). On the tree of closure pass 8, before repair, 18,166
+# endpoints read under 15 ps at FF, 12,377 of them scan inputs, and 8,481
+# of them 12.5 to 15 ps (ctsprobe-01), which 12 leaves unbuffered.
+export HOLD_SLACK_MARGIN = 12
 export PRE_CTS_TCL = $(FLOW_SCRIPTS)/cts_pre.tcl
 export POST_CTS_TCL = $(FLOW_SCRIPTS)/cts_post.tcl
 

@@ -53,7 +53,7 @@ FLOW_ROUTE_INPUTS = $(FLOW_STAMPS)/grt.sha $(FLOW_SDC) $(FLOW_SCRIPT_DIR)/drt_pr
 # Hold buffers on short branches ahead of detailed routing (ps)
 # The settings go on the route stage's command line, so that the global-route
 # stage's results, which hash config.mk's routing section, stay in place.
-FLOW_ROUTE_ARGS = PRE_DETAIL_ROUTE_TCL=$(FLOW_SCRIPT_DIR)/drt_pre.tcl DRT_HOLD_MARGIN=15 DRT_HOLD_SETUP_FLOOR=60 \
+FLOW_ROUTE_ARGS = PRE_DETAIL_ROUTE_TCL=$(FLOW_SCRIPT_DIR)/drt_pre.tcl DRT_HOLD_MARGIN=12 DRT_HOLD_SETUP_FLOOR=60 \
   DRT_HOLD_ROUNDS=40 DRT_HOLD_DEEP=30
 FLOW_FINISH_INPUTS = $(FLOW_STAMPS)/route.sha $(FLOW_SDC) \
   $(addprefix $(FLOW_SCRIPT_DIR)/,final_pre.tcl)

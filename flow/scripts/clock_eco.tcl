@@ -380,3 +380,213 @@ proc delay_early_port_clocks { clock_name ports limit target levels small_cell }
     puts "port_clock: registers still more than $limit ps early after $levels rounds"
   }
 }
+
+# Registers of a clock network by their nearest clock gate
+# Returns a dict: mean (ps, over every flop that the port clocks) and gates
+# (a dict of clock-gate instance name to the list of its own flops' clock
+# arrivals, ungated flops under the empty name). Arrivals are read on the
+# parasitics loaded.
+proc gate_register_arrivals { port } {
+  set block [ord::get_db_block]
+  set gates [dict create]
+  set sum 0.0
+  set count 0
+  set front [list [list [[$block findBTerm $port] getNet] ""]]
+  while { [llength $front] > 0 } {
+    set next {}
+    foreach entry $front {
+      lassign $entry net gate
+      foreach iterm [$net getITerms] {
+        if { ![$iterm isInputSignal] } {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if { [regexp {^(BUF|INV)} $master] } {
+          set below $gate
+        } elseif { [string match ICG* $master] } {
+          if { [[$iterm getMTerm] getName] ne "CLK" } {
+            continue
+          }
+          set below [$inst getName]
+        } else {
+          if { [string match *DFF* $master] || [string match SDF* $master] } {
+            set arrival [get_property [get_pins -of_objects [get_cells [$inst getName]] -filter "name==CLK"] \
+              arrival_max_rise]
+            if { $arrival eq "" } {
+              error "gate_register_arrivals: no clock arrival at [$inst getName]"
+            }
+            dict lappend gates $gate $arrival
+            set sum [expr { $sum + $arrival }]
+            incr count
+          }
+          continue
+        }
+        foreach out [$inst getITerms] {
+          if { [$out isOutputSignal] && [$out getNet] ne "NULL" } {
+            lappend next [list [$out getNet] $below]
+          }
+        }
+      }
+    }
+    set front $next
+  }
+  if { $count == 0 } {
+    error "gate_register_arrivals: no flop on $port"
+  }
+  return [dict create mean [expr { $sum / $count }] gates $gates]
+}
+
+proc list_mean { values } {
+  return [expr { [tcl::mathop::+ {*}$values] / double([llength $values]) }]
+}
+
+# Delay early clock gates
+# The tree builder hangs clock gates on a tree of their own and balances the
+# gated subtrees against the register tree coarsely: on the tree of closure
+# pass 7 the 1,210 flops behind u_input's copy gate read 449.8 ps at SS
+# against a mean of 559.4 over all 23,433 flops (tree alone, before the
+# completion steps), and their short paths into the late register tree cost
+# hold buffers, and the first flop of a scan chain among them the port skew
+# (signoff-11). Each round, every gate whose own flops' mean reads more than
+# limit ps before the mean of all flops, or more than target ps once moved,
+# gets a string of unit_cell buffers in front of its clock pin, one for each
+# step ps that it lies before target; the mean is taken again each round.
+proc delay_early_gates { port limit target unit_cell step rounds } {
+  set block [ord::get_db_block]
+  set moved [dict create]
+  set serial 0
+  for { set round 1 } { $round <= $rounds } { incr round } {
+    set found [gate_register_arrivals $port]
+    set mean [dict get $found mean]
+    set work {}
+    dict for {gate arrivals} [dict get $found gates] {
+      if { $gate eq "" } {
+        continue
+      }
+      set offset [expr { [list_mean $arrivals] - $mean }]
+      if { $offset < -$limit || ([dict exists $moved $gate] && $offset < -$target) } {
+        lappend work [list $gate $offset [llength $arrivals]]
+      }
+    }
+    puts [format "gate_clock: round %d, mean %.1f ps over all flops, %d gates early" $round $mean [llength $work]]
+    if { [llength $work] == 0 } {
+      break
+    }
+    foreach entry $work {
+      lassign $entry gate offset flops
+      set inst [$block findInst $gate]
+      set count [expr { max(1, int((-$offset - $target) / $step)) }]
+      lassign [$inst getLocation] x y
+      set dbu [$block getDbUnitsPerMicron]
+      for { set i 0 } { $i < $count } { incr i } {
+        set made [insert_buffer -buffer_cell $unit_cell -load_pins [get_pins -of_objects [get_cells $gate] -filter "name==CLK"] \
+          -location [list [expr { double($x) / $dbu }] [expr { double($y) / $dbu }]] \
+          -buffer_name clkbuf_gate_delay_${serial}_ -net_name clknet_gate_delay_${serial}_]
+        [[[$block findInst [get_full_name $made]] findITerm Y] getNet] setSigType CLOCK
+        incr serial
+      }
+      dict set moved $gate 1
+      puts [format "gate_clock: round %d, %s (%d flops) at %+.1f ps, %d %s in front" $round $gate $flops $offset \
+        $count $unit_cell]
+    }
+    estimate_parasitics -placement
+  }
+  set found [gate_register_arrivals $port]
+  set mean [dict get $found mean]
+  set report {}
+  dict for {gate arrivals} [dict get $found gates] {
+    if { [dict exists $moved $gate] } {
+      lappend report [format "%s %+.1f" $gate [expr { [list_mean $arrivals] - $mean }]]
+    }
+  }
+  puts [format "gate_clock: %d delay buffers; mean %.1f ps; moved gates now: %s" $serial $mean [join $report ", "]]
+}
+
+# Feed late clock gates from a new buffer higher in the tree
+# A gate whose own flops' mean reads more than limit ps after the mean of
+# all flops gets a new buffer beside it, of its driver's master, fed from
+# the ancestor net of its driver that brings its flops nearest the mean; the
+# prediction is the arrival at that net's driver output plus what the flops
+# now get after the driver's input, plus lateness (ps) for the new wire, as
+# for the port registers' branches. On closure pass 7 the lane half-word
+# gates of g_lane[3] read about 88 ps after the mean on the tree stage's
+# estimates, and a lane half-word flop at the head of a scan chain failed the
+# port skew at sign-off (70.7 ps against 62.5, signoff-14).
+proc advance_late_gates { port limit depth lateness } {
+  set block [ord::get_db_block]
+  set found [gate_register_arrivals $port]
+  set mean [dict get $found mean]
+  set serial 0
+  while { [$block findInst clkbuf_gate_early_$serial] ne "NULL" } {
+    incr serial
+  }
+  set first $serial
+  dict for {gate arrivals} [dict get $found gates] {
+    if { $gate eq "" } {
+      continue
+    }
+    set gate_mean [list_mean $arrivals]
+    if { $gate_mean - $mean <= $limit } {
+      continue
+    }
+    set inst [$block findInst $gate]
+    set clock_iterm [$inst findITerm CLK]
+    set driver ""
+    foreach iterm [[$clock_iterm getNet] getITerms] {
+      if { [$iterm isOutputSignal] } {
+        set driver [$iterm getInst]
+      }
+    }
+    if { $driver eq "" || ![string match BUF* [[$driver getMaster] getName]] } {
+      puts [format "gate_clock: %s at %+.1f ps has no buffered driver" $gate [expr { $gate_mean - $mean }]]
+      continue
+    }
+    set after [expr { $gate_mean - [get_property [get_pins -of_objects [get_cells [$driver getName]] -filter "name==A"] \
+      arrival_max_rise] }]
+    set best ""
+    set best_offset 0
+    set net [[$driver findITerm A] getNet]
+    for { set level 0 } { $level < $depth } { incr level } {
+      set source ""
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set source $iterm
+        }
+      }
+      if { $source eq "" } {
+        break
+      }
+      set source_inst [$source getInst]
+      set source_pin [get_pins -of_objects [get_cells [$source_inst getName]] \
+        -filter "name==[[$source getMTerm] getName]"]
+      set offset [expr { [get_property $source_pin arrival_max_rise] + $after - $mean + $lateness }]
+      if { $best eq "" || abs($offset) < abs($best_offset) } {
+        set best $net
+        set best_offset $offset
+      }
+      if { ![string match BUF* [[$source_inst getMaster] getName]] } {
+        break
+      }
+      set net [[$source_inst findITerm A] getNet]
+    }
+    if { $best eq "" || abs($best_offset) >= $gate_mean - $mean } {
+      puts [format "gate_clock: %s at %+.1f ps has no ancestor nearer the mean" $gate [expr { $gate_mean - $mean }]]
+      continue
+    }
+    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_gate_early_$serial]
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set branch [odb::dbNet_create $block clknet_gate_early_$serial]
+    $branch setSigType CLOCK
+    [$buffer findITerm Y] connect $branch
+    $clock_iterm disconnect
+    $clock_iterm connect $branch
+    [$buffer findITerm A] connect $best
+    puts [format "gate_clock: %s (%d flops) at %+.1f ps on clkbuf_gate_early_%d from %s, predicted %+.1f ps" \
+      $gate [llength $arrivals] [expr { $gate_mean - $mean }] $serial [$best getName] $best_offset]
+    incr serial
+  }
+  puts "gate_clock: $port gave [expr { $serial - $first }] gate branches"
+}

@@ -18,6 +18,8 @@ set dbu [$block getDbUnitsPerMicron]
 # memory buffers are made: an earlier form of it, run after them, stopped on
 # EST-0104 (inconsistent parasitics state).
 set leaf_span_limit [expr { $::env(CTS_LEAF_SPAN_LIMIT) * $dbu }]
+set leaf_split_limit [expr { $::env(CTS_LEAF_SPLIT_LIMIT) * $dbu }]
+set split_leaves {}
 set moved 0
 foreach net [$block getNets] {
   if { [$net getSigType] ne "CLOCK" } {
@@ -71,8 +73,90 @@ foreach net [$block getNets] {
     [$net getName] $far $::env(CTS_LEAF_SPAN_LIMIT) [$inst getName] [expr { double($centre_x) / $dbu }] \
     [expr { double($centre_y) / $dbu }] [expr { double($longest) / $dbu }]]
   incr moved
+  if { $longest > $leaf_split_limit } {
+    lappend split_leaves $net
+  }
 }
 puts "cts_post: $moved long leaves' drivers moved"
+
+# Split a long leaf in two
+# The move above still left clknet_leaf_12_u_huf_build.g_count[0].gated_clk
+# of closure pass 7 with 24 flops over 80 um and 47.5 um from its BUFx12 to
+# the furthest, and that leaf read 61.3 ps at TT on the extraction against
+# the 60 ps limit (signoff-14). A leaf of flops alone whose furthest load
+# lies more than CTS_LEAF_SPLIT_LIMIT um from its driver after the move is
+# cut across the middle of its longer side: the far half goes to a new
+# buffer of the same master at its centre, fed from the same net, and the
+# driver moves to the centre of the near half.
+set split_leaf_count 0
+foreach net $split_leaves {
+  set driver NULL
+  set loads {}
+  set flops_only 1
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      set driver $iterm
+    } elseif { [$iterm isInputSignal] } {
+      set master [[[$iterm getInst] getMaster] getName]
+      if { ![string match *DFF* $master] && ![string match SDF* $master] } {
+        set flops_only 0
+      }
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if { !$flops_only || [llength $loads] < 2 } {
+    puts "cts_post: [$net getName] not split: its loads are not flops alone"
+    continue
+  }
+  set xs [lmap load $loads { lindex $load 1 }]
+  set ys [lmap load $loads { lindex $load 2 }]
+  set axis [expr { [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                   [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2 }]
+  set values [expr { $axis == 1 ? $xs : $ys }]
+  set cut [expr { ([tcl::mathfunc::min {*}$values] + [tcl::mathfunc::max {*}$values]) / 2 }]
+  set near {}
+  set far_half {}
+  foreach load $loads {
+    if { [lindex $load $axis] < $cut } {
+      lappend near $load
+    } else {
+      lappend far_half $load
+    }
+  }
+  set groups [list $near $far_half]
+  set inst [$driver getInst]
+  set input [[$inst findITerm A] getNet]
+  set buffer [odb::dbInst_create $block [$inst getMaster] clkbuf_leaf_split_$split_leaf_count]
+  set branch [odb::dbNet_create $block clknet_leaf_split_$split_leaf_count]
+  $branch setSigType CLOCK
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm Y] connect $branch
+  foreach group $groups target [list $inst $buffer] {
+    set gx [lmap load $group { lindex $load 1 }]
+    set gy [lmap load $group { lindex $load 2 }]
+    set cx [expr { ([tcl::mathfunc::min {*}$gx] + [tcl::mathfunc::max {*}$gx]) / 2 }]
+    set cy [expr { ([tcl::mathfunc::min {*}$gy] + [tcl::mathfunc::max {*}$gy]) / 2 }]
+    $target setLocation $cx $cy
+    $target setPlacementStatus PLACED
+    if { $target eq $buffer } {
+      foreach load $group {
+        set iterm [lindex $load 0]
+        $iterm disconnect
+        $iterm connect $branch
+      }
+    }
+    set reach 0
+    foreach x $gx y $gy {
+      set reach [expr { max($reach, abs($x - $cx) + abs($y - $cy)) }]
+    }
+    puts [format "cts_post: %s split, %d flops on %s at (%.1f, %.1f) um, %.1f um to the furthest" [$net getName] \
+      [llength $group] [$target getName] [expr { double($cx) / $dbu }] [expr { double($cy) / $dbu }] \
+      [expr { double($reach) / $dbu }]]
+  }
+  incr split_leaf_count
+}
+puts "cts_post: $split_leaf_count long leaves split"
 
 # Collect the register tree's leaf buffers
 # A leaf is a tree buffer reached from the clk port through buffers alone
@@ -115,11 +199,23 @@ if { [llength $leaves] == 0 } {
 }
 
 # Hang each memory on a buffer of its own beside its clock pins
-# The new buffer takes its input one level above the nearest leaf, so the
-# memory is clocked a little before the registers around it. That keeps the
-# hold at its data pins, which need 50 ps, without strings of hold buffers,
-# and gives its read path the time.
+# The memory is clocked a little before the registers around it. That keeps
+# the hold at its data pins, which need 50 ps, without strings of hold
+# buffers, and gives its read path the time. Up to closure pass 7 the
+# memory's buffer took its input straight from the net one level above the
+# nearest leaf, and the wire from that net to the macro's edge (up to 83 um)
+# slowed the whole branch: on the tree of that pass clkbuf_3_7_0_clk_regs,
+# which also fed u_out_buf's buffer, took 86.6 ps where its neighbours took
+# 38 to 52 (grt-15), against 35.0 ps on the same tree before this step, and
+# the register tree's flops read up to 685.6 ps at SS against a mean of
+# 562.5 (ctsprobe-01); u_cost.u_fse.e1_count behind it then needed 3,364
+# hold buffers at the route stage (route-12). Now a tap buffer, placed on the tree buffer
+# of that level, takes its input from the net above it and drives the long
+# wire, so the tree's nets keep their own wires and the memory keeps its
+# depth: tap and memory buffer stand in for that level's buffer and the one
+# below it.
 set memory_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set tap_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set memories {}
 foreach entry $::memory_clock_pins {
   set iterm [lindex $entry 0]
@@ -162,36 +258,45 @@ dict for {name iterms} $memories {
       set best_distance $distance
     }
   }
-  set leaf_input {}
-  foreach leaf_iterm [$best getITerms] {
-    if { [$leaf_iterm isInputSignal] } {
-      set leaf_input [$leaf_iterm getNet]
-    }
-  }
-  foreach driver [$leaf_input getITerms] {
-    set parent [$driver getInst]
-    if { [$driver isOutputSignal] && [string match BUF* [[$parent getMaster] getName]] } {
-      foreach parent_iterm [$parent getITerms] {
-        if { [$parent_iterm isInputSignal] } {
-          set leaf_input [$parent_iterm getNet]
-        }
+  # Walk two buffers up from the leaf: the tap stands beside the upper one
+  set stand_in $best
+  for { set level 0 } { $level < 2 } { incr level } {
+    set input_net [[$stand_in findITerm A] getNet]
+    set parent {}
+    foreach driver [$input_net getITerms] {
+      if { [$driver isOutputSignal] && [string match BUF* [[[$driver getInst] getMaster] getName]] } {
+        set parent [$driver getInst]
       }
     }
+    if { $parent eq {} } {
+      break
+    }
+    set stand_in $parent
   }
+  set tap_net [[$stand_in findITerm A] getNet]
 
-  # Create the buffer and its net
+  # Create the tap, the memory's buffer and their nets
+  set tap [odb::dbInst_create $block $tap_master clkbuf_memory_tap_$index]
+  lassign [$stand_in getLocation] tap_x tap_y
+  $tap setLocation $tap_x $tap_y
+  $tap setPlacementStatus PLACED
+  set tap_out [odb::dbNet_create $block clknet_memory_tap_$index]
+  $tap_out setSigType CLOCK
+  [$tap findITerm A] connect $tap_net
+  [$tap findITerm Y] connect $tap_out
   set buffer [odb::dbInst_create $block $memory_master clkbuf_memory_$index]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block clknet_memory_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $leaf_input
+  [$buffer findITerm A] connect $tap_out
   [$buffer findITerm Y] connect $net
   foreach iterm $iterms {
     $iterm connect $net
   }
-  puts [format "cts_post: %s on clkbuf_memory_%d from %s, above leaf %s (%.1f um away)" $name \
-    $index [$leaf_input getName] [$best getName] [expr { double($best_distance) / $dbu }]]
+  puts [format "cts_post: %s on clkbuf_memory_%d behind clkbuf_memory_tap_%d from %s beside %s, leaf %s %.1f um away, tap %.1f um away" \
+    $name $index $index [$tap_net getName] [$stand_in getName] [$best getName] \
+    [expr { double($best_distance) / $dbu }] [expr { double(abs($tap_x - $x) + abs($tap_y - $y)) / $dbu }]]
   incr index
 }
 global_connect
@@ -316,12 +421,20 @@ set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC_PATH)
 estimate_parasitics -placement
 
+source $::env(FLOW_SCRIPT_DIR)/clock_eco.tcl
+
+# Balance the gated subtrees against the mean of all flops
+# Early gates get buffers in front of their clock pins, late ones a feed from
+# higher in the tree (clock_eco.tcl).
+delay_early_gates clk $::env(CTS_GATE_EARLY_LIMIT) $::env(CTS_GATE_EARLY_TARGET) BUFx4_ASAP7_75t_L 25 4
+advance_late_gates clk $::env(CTS_GATE_LATE_LIMIT) 4 $::env(PORT_BRANCH_LATENESS)
+estimate_parasitics -placement
+
 # Give late port registers a branch of their own
 # The tree builder leaves gated leaves unbalanced against the free branches:
 # one port register of the closure pass read 75.5 ps after the mean of the
 # 581 at SS, against 62.5 (signoff-02). The ECO can mend that only with a
 # detailed route of the whole block (eco-02), so it is mended here.
-source $::env(FLOW_SCRIPT_DIR)/clock_eco.tcl
 balance_port_clocks clk [get_ports {lit_* seq_* mf_* out_* scan_in* scan_out*}] \
   $::env(CTS_PORT_SKEW_LIMIT) 4 $::env(PORT_BRANCH_LATENESS)
 estimate_parasitics -placement
