@@ -164,7 +164,7 @@ export MEMORY_HOLD_UNCERTAINTY = 48
 # repairs those on the extraction. A margin of 20 ps put 27,098 endpoints,
 # mostly scan-shift paths, under repair after the tree and stopped it at
 # the buffer limit (RSZ-0060, 23,629 hold buffers). With 15 the final layout
-# of closure pass 7 carried 26,125 hold buffers (1,904 um2, 3.8% of the
+# of closure pass 7 carried 29,489 hold buffers (2,149.7 um2, 4.33% of the
 # core; areaprobe-01) and failed the floorplan check's utilization by 0.79
 # points (signoff-14). On the tree of closure pass 8, before repair, 18,166
 # endpoints read under 15 ps at FF, 12,377 of them scan inputs, and 8,481

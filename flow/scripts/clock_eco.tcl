@@ -443,12 +443,12 @@ proc list_mean { values } {
 
 # Delay early clock gates
 # The tree builder hangs clock gates on a tree of their own and balances the
-# gated subtrees against the register tree coarsely: on the tree of closure
-# pass 7 the 1,210 flops behind u_input's copy gate read 449.8 ps at SS
+# gated subtrees against the register tree coarsely: on the tree of
+# place-21 the 1,210 flops behind u_input's copy gate read 449.8 ps at SS
 # against a mean of 559.4 over all 23,433 flops (tree alone, before the
-# completion steps), and their short paths into the late register tree cost
-# hold buffers, and the first flop of a scan chain among them the port skew
-# (signoff-11). Each round, every gate whose own flops' mean reads more than
+# completion steps; ctsprobe-01), their short paths into the late register
+# tree cost hold buffers, and the first flop of a scan chain among them
+# failed the port skew on closure pass 5 (signoff-11). Each round, every gate whose own flops' mean reads more than
 # limit ps before the mean of all flops, or more than target ps once moved,
 # gets a string of unit_cell buffers in front of its clock pin, one for each
 # step ps that it lies before target; the mean is taken again each round.
@@ -509,10 +509,11 @@ proc delay_early_gates { port limit target unit_cell step rounds } {
 # the ancestor net of its driver that brings its flops nearest the mean; the
 # prediction is the arrival at that net's driver output plus what the flops
 # now get after the driver's input, plus lateness (ps) for the new wire, as
-# for the port registers' branches. On closure pass 7 the lane half-word
-# gates of g_lane[3] read about 88 ps after the mean on the tree stage's
-# estimates, and a lane half-word flop at the head of a scan chain failed the
-# port skew at sign-off (70.7 ps against 62.5, signoff-14).
+# for the port registers' branches. On the tree of place-21, before the
+# completion steps, 22 lane half-word and histogram-bin gates read +54 to
+# +83 ps from the mean behind the tree builder's delay strings (ctsprobe-01),
+# and on closure pass 7 a lane half-word flop at the head of a scan chain
+# failed the port skew at sign-off (70.7 ps against 62.5, signoff-14).
 proc advance_late_gates { port limit depth lateness } {
   set block [ord::get_db_block]
   set found [gate_register_arrivals $port]
