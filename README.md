@@ -149,6 +149,8 @@ release 1.0, so the project's own scripts do; each of the first four stands as a
 | The clock-tree stage's early-port-register step on a clock-tree database, with the limit and target given (a probe that prints figures; it judges nothing) | `scripts/early_port_probe.tcl` | a database that does not exist (it stops with an error) |
 | Clock slew by clock net on the clock-tree stage's estimates against an extraction, with each net's furthest flop (a probe that prints figures; it judges nothing) | `scripts/clock_slew_probe.tcl` | a corner that has no library (it stops with an error) |
 | Hold slack at FF of every register's D and SI pin on global-route estimates or on an extraction (a probe that prints figures; it judges nothing) | `scripts/hold_probe.tcl` | a database that does not exist (it stops with an error) |
+| The clock-tree stage's tree and completion steps without timing repair on a placed database, by clock gate, with the port registers against the mean of all flops, and the hold histogram of such a tree at one corner (a probe that prints figures; it judges nothing) | `scripts/tree_probe.tcl` | a database that does not exist (it stops with an error) |
+| Cell area by kind (macros, fill, taps, decap, hold buffers, clock tree, other) as a share of the core (a probe that prints figures; it judges nothing) | `scripts/area_probe.tcl` | a database that does not exist (it stops with an error) |
 | RTL and netlist equal, in place of the `rtl` check while that was a `tool:` row (release 1.0; the check passes on pass 2's layouts, rtl-05 and signoff-06) | `scripts/rtl_replay.sh` | a netlist copy with one flop's D input tied low; the final netlist as OpenROAD writes it, whose instances its reader cannot parse (replay-02) |
 
 ## Layout of the repository
