@@ -16,7 +16,9 @@ other check passed. Runs synth-10 to finish-10 built that layout, every stage ag
 synthesis, and route-12 routed it. The ECO (eco-13) swapped four launching ``SDFHx1``
 registers from LVT to RVT to mend hold, and the setup ECO (eco_setup-07) swapped three cells for
 their faster twins of the same outline and pin shapes. No cell moved and no wire changed in
-either. The views below are those of that layout (views-05).
+either. The views below are those of that layout (views-05). Closure pass 8 has since built the
+clock tree and every stage after it again (cts-18 to finish-11); its layout has not been through
+the ECO or the sign-off command, and no views were written from it.
 
 Hand-off views
 --------------
@@ -54,7 +56,7 @@ clock port's driving cell into every arc. The SDC views keep the driving cell (`
 on every input) and the 5 fF load on every output that sign-off used. The SDC and Liberty views give
 times in ps and capacitance in fF, the kit's units, and the SDC views do not set them. Each SDC view
 ties the budgets to the register nearest the mean arrival as found on the flow's parasitics at SS.
-Each SDC view names that register in its ``-reference_pin`` options. In release 1.3 (views-05)
+Each SDC view names that register in its ``-reference_pin`` options. On closure pass 7's layout (views-05)
 the functional and capture views take ``u_input.g_ll_bin[12].bin_count[8]`` for ``clk``, and the
 shift view takes ``u_apb.depth_thresh[15]``. All three take ``u_apb.config_transfer_q[46]`` for
 ``apb_pclk``. Sign-off chooses its own reference on its own
@@ -150,7 +152,7 @@ The constraints carry two kinds of exception:
   which one core period cannot hold. Sign-off run signoff-14 meets every bound of both kinds.
 
 The models place the block's clock insertion on the clock pins, and give the reset arcs. The
-figures below were read from release 1.3's models (views-05). Each arc is the ``cell_rise`` and
+figures below were read from the models of closure pass 7's layout (views-05). Each arc is the ``cell_rise`` and
 then the ``cell_fall`` value at the third load point of its table, 5.76 fF. Each insertion range
 runs from the smaller of the rise and fall values of the pin's ``min_clock_tree_path`` to the
 larger of those of its ``max_clock_tree_path``.
@@ -235,7 +237,7 @@ Scan
 
 Every flop but the four reset-synchronizer flops is a scan flop, stitched by location into 17
 chains. Chains 0 to 15 are clocked by ``clk`` and chain 16 by ``apb_pclk``. The lengths below are
-those of the stitching report of release 1.3's placement (place-21), and ``scripts/check_scan.sh``
+those of the stitching report of closure pass 7's placement (place-21), which closure pass 8 keeps, and ``scripts/check_scan.sh``
 found the same lengths when it traced the final layout (signoff-14).
 
 ==================================== ============ ==========

@@ -145,3 +145,15 @@ eco-13,eff94fe,ECO of the closing run,-11.5,-16.1,3.8,,,,141296,make signoff SIG
 eco_setup-07,eff94fe,setup ECO of the closing run,5.7,0,3.8,,,,141296,applied eco-13's 4 hold swaps; swapped 3 cells for faster twins (OR3x1 into u_cost.u_fse.present_high[1] -11.5 to +10.5 ps; AO21x1 and OA211x2 into u_out_buf wd_in[70] and wd_in[54]); setup +5.7 ps SS; 0 endpoints miss setup
 views-05,eff94fe,hand-off views of the final layout,,,,,,,,make views beside signoff-14 from 14:55 to 15:03: every view written; the pin table unchanged; clk insertion 336 to 615 ps SS and 207 to 364 ps FF; clk to out_valid 705 and 701 ps SS; reference registers u_input.g_ll_bin[12].bin_count[8] (func and capture) and u_apb.depth_thresh[15] (shift) for clk and u_apb.config_transfer_q[46] for apb_pclk
 signoff-14,eff94fe,sign-off of closure pass 7's layout,5.7,0,3.4,,0,19634,141296,make signoff SIGNOFF_FLAGS=--record 14:29 to 15:31 with eco-13 and eco_setup-07: SIGNOFF FAIL with 27 passed and clocks failed (port skew g_lane[2].u_lane.g_half[5].half_word[3] 70.7 ps after the mean at SS against 62.5; clock slew 61.3 ps at TT on u_huf_build.count_store[158] with 12 of 23665 pins over in each mode); IR 1.75% VDD and 1.66% VSS; 80.2 mW; wire 769460 um; own checks: floorplan 99 of 100 with utilization failed (58.79% against 51 to 58%) and lit_buf1 pins passed (7 west 362 east); SLVT 8060 of 141296; 5596 scan bits; four-state check passes; make exits 2
+ctsprobe-01,working tree of 530bdf4 with the new tree-stage steps,tree and completion steps without repair,,,,,,,,session probe in openroad at SS on place-21 (the procedure of scripts/tree_probe.tcl from an uncommitted script; its long-leaf split cut at the median count): the tree alone put u_input's copy gate (1210 flops) at -110.4 ps from the mean of all 23433 flops (559.4 ps) with 16 more gates -52 to -112 ps and 22 lane half-word and histogram-bin gates +54 to +83 ps; the steps of 530bdf4 left the port registers -41.3 to +56.7 ps from the mean of all flops after 118 early-port buffers and the new steps -43.4 to +40.7 ps with 2; FF hold before repair on the new steps' tree: 18166 endpoints under 15 ps (12377 of them scan inputs; 8481 at 12.5 to 15 ps; summed shortfall 179 ns against 225 ns on the old steps' tree); on cts-16's database the register tree's flops read up to 685.6 ps against a mean of 562.5 ps
+ctsprobe-02,cef53d2,tree and completion steps without repair,,,,,,,,scripts/tree_probe.tcl at SS on place-21 with the steps of 530bdf4 and of 1c8b897: port registers -41.3 to +56.7 ps and -43.5 to +40.6 ps from the mean of all flops (567.0 and 572.3 ps); worst hold before repair -173.5 and -142.5 ps SS; FF hold histogram: 17764 and 18174 endpoints under 15 ps (12343 and 12369 scan inputs; 8577 and 8488 at 12.5 to 15 ps)
+areaprobe-01,cef53d2,cell area by kind,,,,,,,,scripts/area_probe.tcl on the final layout of closure pass 7 (signoff-14): macros 9363.2 um2; hold buffers 29489 cells and 2149.7 um2 (4.33% of the 49693.5 um2 core); clock tree 2961 cells and 489.9 um2; taps 218.9 um2; other cells 16993.9 um2; all but fill 58.79% of the core
+cts-17,493a15e before its hold-margin change,clock tree and repair,0.0,0,-51.0,,,19013,132924,closure pass 8 from place-21 with memory taps and gated-subtree balancing at HOLD_SLACK_MARGIN 15: 50 gate delay buffers and 24 gate branches; 15 port branches and 6 early-port buffers; port registers -44.2 to +39.4 ps from their mean; repair found 18185 hold endpoints and left hold -62.0 ps SS and -51.0 ps FF (RSZ-0064 at u_cost.u_fse.g_table[0].g_bank[1].state_bank[115] SI) at +5.7% area and 57.10% utilization; stopped in global route to take the hold margin to 12 ps
+cts-18,1c8b897,clock tree and repair,0.0,0,6.2,,,18560,126705,closure pass 8 at HOLD_SLACK_MARGIN 12: memory taps on 13 macros; 2 long leaves split; 50 gate delay buffers and 24 gate branches; 15 port branches and 6 early-port buffers with the port registers -44.2 to +39.4 ps from their mean (572.2 ps); repair found 8937 hold endpoints and put in 3754 hold buffers; hold +22.9 ps SS and +6.2 ps FF; setup met; 56.19% utilization; 17:25 to 17:41
+grt-16,1c8b897,global route and repair,0.0,0,11.8,0,,18625,127431,closure pass 8; no overflow (21.84% of the resource; 967706 um of global wire); repair found 558 hold endpoints and put in 483 hold buffers; hold +22.7 ps SS and +11.8 ps FF on estimates; setup met at SS and FF; 56.32% utilization; 17:41 to 18:07
+route-13,1c8b897,hold hook and detailed route,0.0,0,12.0,,0,18625,127432,closure pass 8; drt_pre.tcl at a 12 ps margin: 1 BUFx2 RVT buffer in 1 round (hold +22.7 ps SS and +12.0 ps FF on estimates; setup +17.7 ps SS unchanged); detailed route 31695 then 2818 then 1522 then 26 then 3 then 3 then 2 then 0 violations; stage 1 h 34 min at a 44.2 GB peak; 18:07 to 19:35
+finish-11,1c8b897,finish and GDS,,,,,,18625,127432,closure pass 8: finished layout and GDS at 19:42
+eco-14,cef53d2,ECO of the closing run (stopped),-17.6,-36.0,3.3,,,,127432,first make signoff SIGNOFF_FLAGS=--record from finish-11 at 19:36: extracted setup -17.6 ps SS (TNS -36.0) and hold +0.2 ps FF in func and capture; late-port step 0 branches with the port registers' mean at 519.1 ps; 8 hold swaps took hold to +3.3 ps FF; no hold buffer; 1 cell moved 0.2 um in legalization and 3 nets to route again; its detailed route was killed by the kernel's out-of-memory killer at 43.4 GB some 16 min in (a clean-clone CI dry run ran beside it); make signoff ended with the ECO failed at 20:14
+eco-15,cef53d2,ECO of the closing run (stopped on DRT-1231),-17.6,-36.0,3.3,,,,127432,second make signoff SIGNOFF_FLAGS=--record from finish-11 at 20:19 alone on the machine: the same extraction and 8 hold swaps as eco-14; 1 cell moved 0.2 um in legalization with every unresized cell locked; the whole-block detailed route went 1237 then 1130 violations and stopped at about 21:25 on DRT-1231 (u_input.g_ll_bin[33].bin_count[9] SE has no access point); make signoff named scan_enable_0_1003_net for the next start
+eco-16,cef53d2,ECO of the closing run (stopped on DRT-1231),-17.6,-36.0,3.3,,,,127432,second start within that make signoff from 21:25: the same swaps and the same moved cell; detailed route 1237 then 1163 violations at a 44.0 GB peak and stopped at about 22:34 on DRT-1231 at three pins (u_input.g_lit_queue[0].entry_data[71] D; u_seq_enc.u_ncount.symbol[1] SI; u_out.skid_data[113] SE); make signoff named _003697_ and net9326 and scan_enable_0_990_net
+eco-17,cef53d2,ECO of the closing run (stopped),,,,,,,127432,third start within that make signoff from 22:34: stopped at 22:49 in its detailed route's pin access to land the session's records; the sign-off command did not run on closure pass 8's layout

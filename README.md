@@ -8,35 +8,47 @@ list at 800 MHz, with 13 SRAM macros, in a die of 265.842 x 190.620 um.
 
 ![routed layout of closure pass 7: the 13 macros, the M9 straps and the routing](runs/finish-10.png)
 
-The picture is the routed layout of closure pass 7 (run finish-10), the layout of the current RTL,
-drawn from the ECO's GDS by `make route_image`.
+The picture is the routed layout of closure pass 7 (run finish-10), drawn from the ECO's GDS by
+`make route_image`. Closure pass 8's layout (finish-11) has not been through the ECO, and no
+picture of it was drawn.
 
 ## Status
 
-**The current design is not signed off.** Its closing run signoff-14 (`make signoff
-SIGNOFF_FLAGS=--record` at commit eff94fe, on closure pass 7's layout) gave SIGNOFF FAIL with one
-check failed, and the project's floorplan check failed one item beside it:
+**The current design is not signed off.** Closure pass 8 built the clock tree and everything after
+it again on closure pass 7's placement (cts-18 to finish-11, `runs/closure-08.rst`), to mend the
+three misses of pass 7's closing run. Its closing run, `make signoff SIGNOFF_FLAGS=--record` at
+commit cef53d2, did not reach the sign-off command: the ECO ahead of it routes the whole block again
+once any cell moves, and its detailed route stopped twice on DRT-1231 (a pin without an access
+point), which `make signoff` answers by naming the net and running the ECO again, and once on the
+machine's memory, when a CI dry run was started beside it (eco-14 to eco-16). Each start takes
+about an hour at 43 to 44 GB of the machine's 47. A fourth start (eco-17) was stopped unfinished
+at the end of the session.
 
-- `clocks`, port skew: `g_lane[2].u_lane.g_half[5].half_word[3]`, the head of scan chain 9 on a
-  gated Huffman-lane tree, reads 70.7 ps after the mean clock arrival at SS against 62.5 ps; 1 of
-  579 port registers over. Neither port-clock step of the flow found a branch for it: its leaf
-  net has no ancestor nearer the mean.
-- `clocks`, clock slew at TT: 61.3 ps at `u_huf_build.count_store[158]` against 60 ps, 12 of
-  23,665 clock pins over, in each mode.
-- Floorplan check, utilization: 58.79% of the core on the final layout against the check's band of
-  51 to 58%. The cause is the 3,364 hold buffers that the hook ahead of detailed routing put in to
-  mend `u_cost.u_fse.e1_count` (route-12): the clock tree captured those bits on a leaf some 156 ps
-  after the mean, behind slow stages of the register tree, while their short paths start at the
-  histogram copies on the early gated tree `u_input.copy_clk` (cts-16, grt-15).
+What pass 8 reached before the ECO, on the flow's estimates:
 
-Every other check of signoff-14 passed, and the project's other checks passed beside it, the
-`lit_buf1` pin-side item of the floorplan check among them. `runs/closure-07.rst` is the record of
-the pass.
+- The clock tree stage balanced the gated subtrees against the mean of all flops and hung the
+  memories behind tap buffers (below). The port registers read -44.2 to +39.4 ps from their mean,
+  which lies within 1 ps of the mean of all flops (cts-18; limit 62.5 ps on the extraction).
+- The route stage's hold hook needed 1 buffer (pass 7: 3,364), and the layout has 127,432 cells
+  (141,296) and 18,624.6 um2 of cells besides taps and macros (19,634.0): with the taps and
+  macros, 56.8% of the core against the floorplan check's 58% (route-13; the check itself has not
+  run on this layout).
+- The ECO's first start read the extraction at -17.6 ps of setup at SS, which the setup ECO's
+  swaps mended on pass 7's layout (-11.5 ps there), and +0.2 ps of hold at FF before its eight
+  swaps for slower twins (+3.3 ps after them, with no hold buffer).
+
+The closing run of the layout before it, signoff-14 on closure pass 7's layout, gave SIGNOFF FAIL:
+port skew at SS (70.7 ps at `g_lane[2].u_lane.g_half[5].half_word[3]` against 62.5 ps) and clock
+slew at TT (61.3 ps at `u_huf_build.count_store[158]` against 60 ps, 12 of 23,665 clock pins),
+with the floorplan check's utilization failed beside it (58.79% against 58%). Every other check
+passed there. `runs/closure-07.rst` is the record of that pass.
 
 The current RTL mends a fault of every earlier release (commit 8332a7c, `runs/rtl-07.rst`): two
 writes of 1 to STATUS bit 0 while a copy was pending put the clear toggle back, so the error was
 never cleared. A write of 1 now sets a flag that the next copy carries as one clear. It also
-carries release 1.2's four mends of release 1.1's RTL (commit ed56253, `runs/rtl-06.rst`).
+carries release 1.2's four mends of release 1.1's RTL (commit ed56253, `runs/rtl-06.rst`). The
+mend reaches the layout by new runs of the flow (synthesis onward in pass 7, the clock tree onward
+in pass 8), not by an ECO of an older layout, so no ECO script or patch stands for it.
 
 The releases before it:
 
@@ -48,40 +60,56 @@ The releases before it:
   fault and the four faults that release 1.2 mended.
 - Release 1.0 (tag `v1.0` at commit 97817b2, signoff-05) is not signed off.
 
+What closure pass 8 changed in the flow (commits 493a15e and 1c8b897):
+
+- Memory taps: each memory's clock buffer hangs behind a tap buffer beside the tree buffer two
+  levels above the nearest leaf. Before, the wire to the macro loaded a register-tree net:
+  `clkbuf_3_7_0_clk_regs` took 86.6 ps where it took 35.0 without it, and `u_cost.u_fse.e1_count`
+  behind it cost pass 7 its 3,364 hold buffers.
+- Gated-subtree balancing (`flow/scripts/clock_eco.tcl`): gates whose own flops read more than
+  50 ps before the mean of all flops get buffers in front (`u_input`'s copy gate read -110 ps);
+  gates more than 50 ps late are fed from higher in the tree (the lane half-word gates, one of
+  whose flops failed the port skew).
+- A leaf of flops still reaching more than 35 um after its driver's move is split in two (the leaf
+  that failed the clock slew reached 47.5 um).
+- The hold margin on estimates is 12 ps in place of 15 for the tree, global-route and route
+  stages, and the memories' hold uncertainty 48 ps in place of 45, so that they keep 50 ps. At 15
+  the final layout of pass 7 carried 29,489 hold buffers, 4.33% of the core (areaprobe-01).
+
 What closure pass 7 changed in the flow:
 
 - A hook after the resize step (`flow/scripts/resize_post.tcl`) moves each buffer that a macro's
   pin net hangs behind the macro, and that drives another macro's pin, in front of the macro's
-  pins. The resize step had buffered the shared write data of the two literal buffers towards
-  `lit_buf0` from behind `lit_buf1`. `lit_buf1`'s item now reads 7 cells west and 362 east.
-- The hold hook ahead of detailed routing (`flow/scripts/drt_pre.tcl`) now takes up to 1,000 paths
-  an endpoint and runs up to 40 rounds, with two buffers on a branch more than 30 ps under its
-  margin. At 200 paths and 12 rounds it had left -58.2 ps at FF on this tree.
+  pins. `lit_buf1`'s item read 7 cells west and 362 east on pass 7's final layout.
+- The hold hook ahead of detailed routing (`flow/scripts/drt_pre.tcl`) takes up to 1,000 paths an
+  endpoint and runs up to 40 rounds, with two buffers on a branch more than 30 ps under its margin.
 
 What stays open, each written down with its reason:
 
-- The three items above. The two clock items and the utilization item all come from the clock
-  tree that the tree stage built on this placement (cts-16). Mending them means building the tree
-  and everything after it again, with the gated `copy_clk` tree and the late register-tree
-  branch balanced in the tree stage, which this pass did not try.
+- Sign-off of closure pass 8's layout: `make signoff SIGNOFF_FLAGS=--record` must run to its end,
+  alone on the machine. Before it, the ECO's legalization moved one cell by 0.2 um although it
+  locks every cell that it did not resize, which is what makes it route the whole block again;
+  the cell and the cause were not traced.
 - The port-clock steps of the tree stage and the ECO measure against the mean of the 579 port
-  registers, while sign-off measures each one against the mean of all 23,433 registers of `clk`.
-  On release 1.2's layout the port registers read 23 ps after the whole mean on the flow's
-  estimates and 17 ps before it on sign-off's extraction (closure-07). The steps were left as they
-  are.
+  registers, sign-off against the mean of all 23,433 flops of `clk`. On pass 8's tree the two
+  means lie within 1 ps of each other on the flow's estimates (cts-18); on the extraction they
+  have not been compared.
+- The ECO's detailed route of the whole block stops on DRT-1231 on nets that it did not touch
+  (scan-enable nets and their neighbours); `make signoff` names them and starts again, at most
+  three times.
 - The `seq_buf1` pin-side item of the floorplan check stays open on the placed database that CI
-  checks (2,904 cells west of 5,073, nearly all on the clock net before the tree); it passes on
-  the final layout (111 west, 166 east).
+  checks (2,904 cells west of 5,073, nearly all on the clock net before the tree); it passed on
+  pass 7's final layout (111 west, 166 east).
 - The ECO's detailed router has not converged on this block when the ECO adds buffers (eco-08),
   and in the session that swaps cells the extractor leaves out the nets on those cells (eco-09).
 - Mutants 92, 94, 98 and 106 survive with their written reasons in `doc/design_review.rst`, and
   design-review row D5 stays open.
-- `signoff run --release` was not run on this layout.
+- `signoff run --release` has not been run on a layout of the current RTL.
 
 ## Targets and results
 
-Every figure below comes from closure pass 7's layout, the layout of the current RTL, which is not
-signed off: the closing run signoff-14 (`make signoff SIGNOFF_FLAGS=--record` at commit eff94fe,
+Every figure below comes from closure pass 7's layout, the last layout of the current RTL that the
+sign-off command read, which is not signed off: the closing run signoff-14 (`make signoff SIGNOFF_FLAGS=--record` at commit eff94fe,
 with the ECO eco-13, the setup ECO eco_setup-07 and the project's own checks beside `signoff run`),
 and the stages before it, synth-10 to finish-10. The runs are in `runs/runs.csv`, with records in
 `runs/closure-07.rst` and `runs/rtl-07.rst`. Misses are in bold.
@@ -128,7 +156,7 @@ never committed.
 | `make eco` | the ECO on the finished layout's extraction: slew and load repair; hold judged in each mode of sign-off and mended first by swapping cells on the failing path for their slower twins of the same outline (no cell moves, no wire changes), then by hold buffers only where hold still misses, rerouted where a net changes; LVT clock cells as a guard and port-register clock branches; then the setup ECO, which applies those swaps and swaps cells on paths under 5 ps of setup for their faster twins of the same footprint; written as a layout of its own (`base_eco`) |
 | `make views` | the hand-off views of the final layout under `build/views`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and each mode's SDC |
 | `make rtl_replay` | the RTL and the synthesized netlist in lock step over the bench's runs |
-| `make signoff` | everything from a clean checkout to GDS and the ECO (run again, at most twice, while it names nets that it must route again), then the project's own checks on the routed database and `signoff run` in every mode (`SIGNOFF_FLAGS=--record` records the closing run's figures in `runs/signoff.csv`); the project's own checks run beside the sign-off command; it runs outside CI. On this machine the stages from synthesis through the finished layout took 3 h 36 min (synth-10 to finish-10, 10:52 to 14:28), 19 min of it in two starts of the route stage that were stopped, the first in its first detailed-routing pass and the second in the hold hook, with a 46.9 GB peak in detailed routing of the 47 GB machine (route-12); the closing run after them, with the ECO, took 1 h 2 min (signoff-14); release 1.0's run from a clean clone took 7 h 31 min on an earlier machine (release-01) |
+| `make signoff` | everything from a clean checkout to GDS and the ECO (run again, at most twice, while it names nets that it must route again), then the project's own checks on the routed database and `signoff run` in every mode (`SIGNOFF_FLAGS=--record` records the closing run's figures in `runs/signoff.csv`); the project's own checks run beside the sign-off command; it runs outside CI. On this machine the stages from synthesis through the finished layout took 3 h 36 min (synth-10 to finish-10, 10:52 to 14:28), 19 min of it in two starts of the route stage that were stopped, the first in its first detailed-routing pass and the second in the hold hook, with a 46.9 GB peak in detailed routing of the 47 GB machine (route-12); closure pass 8's stages from the clock tree through the finished layout took 2 h 18 min (cts-18 to finish-11, 17:24 to 19:42), and each start of its ECO's whole-block detailed route about an hour at up to 44 GB, so that nothing may run beside it (eco-14); the closing run after them, with the ECO, took 1 h 2 min (signoff-14); release 1.0's run from a clean clone took 7 h 31 min on an earlier machine (release-01) |
 
 ## Own checks
 
