@@ -89,14 +89,16 @@ The ECO (eco-14, eco-15)
 
 The first ``make signoff SIGNOFF_FLAGS=--record`` (eco-14) read the extraction at -17.6 ps of
 setup at SS (TNS -36.0) and +0.2 ps of hold at FF; its eight swaps for slower twins took hold to
-+3.3 ps with no hold buffer. One cell moved 0.2 um in its legalization, so it routed the block
-again, and the kernel's out-of-memory killer stopped that detailed route at 43.4 GB about 16
++3.3 ps with no hold buffer. Its slew repair put in one buffer, so it routed the block again,
+and the kernel's out-of-memory killer stopped that detailed route at 43.4 GB about 16
 minutes in, because a clean-clone CI dry run had been started beside it. The second start ran
 alone.
 
 The second ``make signoff`` ran alone. Each start of its ECO read the same extraction, made the
-same eight swaps and moved the same one cell by 0.2 um in its legalization, although the ECO locks
-every cell that it did not resize; that move alone makes it route the whole block again. The
+same eight swaps, and its slew repair on the extraction (``repair_design`` at a margin of 0) found
+one slew violation and put in one buffer; a comparison of the ECO's input and placed databases
+afterwards named it ``wire21631``, the one new cell, which the legalization moved 0.2 um. That
+buffer alone makes the ECO route the whole block again. The
 first start's detailed route went 1,237 and 1,130 violations and stopped on DRT-1231 (a pin with
 no access point, on ``u_input.g_ll_bin[33].bin_count[9]``'s scan enable) about 65 minutes in
 (eco-15); ``make signoff`` named the net and started the ECO again, which went 1,237 and 1,163
@@ -107,9 +109,9 @@ this layout.
 Open after this pass
 --------------------
 
-* Find the cell that the ECO's legalization moves and why it is not held; with no cell moved, the
-  ECO's swaps change no wire and the block is not routed again (pass 7's ECO, eco-13, routed
-  nothing).
+* Read which net the ECO's slew repair buffers, at which corner and by how much, and mend it before
+  the ECO; with no cell added, the ECO's swaps change no wire and the block is not routed again
+  (pass 7's ECO, eco-13, routed nothing).
 * Then run ``make signoff SIGNOFF_FLAGS=--record`` to its end with nothing beside it, and the
   views and ``signoff run --release`` after it.
 * The port registers' mean and the mean of all flops on the extraction (the ECO's late-port step

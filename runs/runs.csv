@@ -153,7 +153,7 @@ cts-18,1c8b897,clock tree and repair,0.0,0,6.2,,,18560,126705,closure pass 8 at 
 grt-16,1c8b897,global route and repair,0.0,0,11.8,0,,18625,127431,closure pass 8; no overflow (21.84% of the resource; 967706 um of global wire); repair found 558 hold endpoints and put in 483 hold buffers; hold +22.7 ps SS and +11.8 ps FF on estimates; setup met at SS and FF; 56.32% utilization; 17:41 to 18:07
 route-13,1c8b897,hold hook and detailed route,0.0,0,12.0,,0,18625,127432,closure pass 8; drt_pre.tcl at a 12 ps margin: 1 BUFx2 RVT buffer in 1 round (hold +22.7 ps SS and +12.0 ps FF on estimates; setup +17.7 ps SS unchanged); detailed route 31695 then 2818 then 1522 then 26 then 3 then 3 then 2 then 0 violations; stage 1 h 34 min at a 44.2 GB peak; 18:07 to 19:35
 finish-11,1c8b897,finish and GDS,,,,,,18625,127432,closure pass 8: finished layout and GDS at 19:42
-eco-14,cef53d2,ECO of the closing run (stopped),-17.6,-36.0,3.3,,,,127432,first make signoff SIGNOFF_FLAGS=--record from finish-11 at 19:36: extracted setup -17.6 ps SS (TNS -36.0) and hold +0.2 ps FF in func and capture; late-port step 0 branches with the port registers' mean at 519.1 ps; 8 hold swaps took hold to +3.3 ps FF; no hold buffer; 1 cell moved 0.2 um in legalization and 3 nets to route again; its detailed route was killed by the kernel's out-of-memory killer at 43.4 GB some 16 min in (a clean-clone CI dry run ran beside it); make signoff ended with the ECO failed at 20:14
-eco-15,cef53d2,ECO of the closing run (stopped on DRT-1231),-17.6,-36.0,3.3,,,,127432,second make signoff SIGNOFF_FLAGS=--record from finish-11 at 20:19 alone on the machine: the same extraction and 8 hold swaps as eco-14; 1 cell moved 0.2 um in legalization with every unresized cell locked; the whole-block detailed route went 1237 then 1130 violations and stopped at about 21:25 on DRT-1231 (u_input.g_ll_bin[33].bin_count[9] SE has no access point); make signoff named scan_enable_0_1003_net for the next start
-eco-16,cef53d2,ECO of the closing run (stopped on DRT-1231),-17.6,-36.0,3.3,,,,127432,second start within that make signoff from 21:25: the same swaps and the same moved cell; detailed route 1237 then 1163 violations at a 44.0 GB peak and stopped at about 22:34 on DRT-1231 at three pins (u_input.g_lit_queue[0].entry_data[71] D; u_seq_enc.u_ncount.symbol[1] SI; u_out.skid_data[113] SE); make signoff named _003697_ and net9326 and scan_enable_0_990_net
+eco-14,cef53d2,ECO of the closing run (stopped),-17.6,-36.0,3.3,,,,127432,first make signoff SIGNOFF_FLAGS=--record from finish-11 at 19:36: extracted setup -17.6 ps SS (TNS -36.0) and hold +0.2 ps FF in func and capture; late-port step 0 branches with the port registers' mean at 519.1 ps; 8 hold swaps took hold to +3.3 ps FF; no hold buffer; its slew repair found 1 slew violation and put in 1 buffer (wire21631) which legalization moved 0.2 um; 3 nets to route again; its detailed route was killed by the kernel's out-of-memory killer at 43.4 GB some 16 min in (a clean-clone CI dry run ran beside it); make signoff ended with the ECO failed at 20:14
+eco-15,cef53d2,ECO of the closing run (stopped on DRT-1231),-17.6,-36.0,3.3,,,,127432,second make signoff SIGNOFF_FLAGS=--record from finish-11 at 20:19 alone on the machine: the same extraction; slew buffer and 8 hold swaps as eco-14; the whole-block detailed route went 1237 then 1130 violations and stopped at about 21:25 on DRT-1231 (u_input.g_ll_bin[33].bin_count[9] SE has no access point); make signoff named scan_enable_0_1003_net for the next start
+eco-16,cef53d2,ECO of the closing run (stopped on DRT-1231),-17.6,-36.0,3.3,,,,127432,second start within that make signoff from 21:25: the same swaps and slew buffer; detailed route 1237 then 1163 violations at a 44.0 GB peak and stopped at about 22:34 on DRT-1231 at three pins (u_input.g_lit_queue[0].entry_data[71] D; u_seq_enc.u_ncount.symbol[1] SI; u_out.skid_data[113] SE); make signoff named _003697_ and net9326 and scan_enable_0_990_net
 eco-17,cef53d2,ECO of the closing run (stopped),,,,,,,127432,third start within that make signoff from 22:34: stopped at 22:49 in its detailed route's pin access to land the session's records; the sign-off command did not run on closure pass 8's layout

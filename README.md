@@ -18,7 +18,7 @@ picture of it was drawn.
 it again on closure pass 7's placement (cts-18 to finish-11, `runs/closure-08.rst`), to mend the
 three misses of pass 7's closing run. Its closing run, `make signoff SIGNOFF_FLAGS=--record` at
 commit cef53d2, did not reach the sign-off command: the ECO ahead of it routes the whole block again
-once any cell moves, and its detailed route stopped twice on DRT-1231 (a pin without an access
+once it adds a cell (here one slew buffer), and its detailed route stopped twice on DRT-1231 (a pin without an access
 point), which `make signoff` answers by naming the net and running the ECO again, and once on the
 machine's memory, when a CI dry run was started beside it (eco-14 to eco-16). Each start takes
 about an hour at 43 to 44 GB of the machine's 47. A fourth start (eco-17) was stopped unfinished
@@ -87,9 +87,10 @@ What closure pass 7 changed in the flow:
 What stays open, each written down with its reason:
 
 - Sign-off of closure pass 8's layout: `make signoff SIGNOFF_FLAGS=--record` must run to its end,
-  alone on the machine. Before it, the ECO's legalization moved one cell by 0.2 um although it
-  locks every cell that it did not resize, which is what makes it route the whole block again;
-  the cell and the cause were not traced.
+  alone on the machine. Its ECO routes the whole block again because its slew repair on the
+  extraction found one slew violation and put in one buffer (`wire21631`, which its legalization
+  then moved 0.2 um); which net and at which corner was not read. With that slew mended before the
+  ECO, its swaps alone change no wire.
 - The port-clock steps of the tree stage and the ECO measure against the mean of the 579 port
   registers, sign-off against the mean of all 23,433 flops of `clk`. On pass 8's tree the two
   means lie within 1 ps of each other on the flow's estimates (cts-18); on the extraction they
