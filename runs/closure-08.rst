@@ -97,8 +97,9 @@ alone.
 The second ``make signoff`` ran alone. Each start of its ECO read the same extraction, made the
 same eight swaps, and its slew repair on the extraction (``repair_design`` at a margin of 0) found
 one slew violation and put in one buffer; a comparison of the ECO's input and placed databases
-afterwards named it ``wire21631``, the one new cell, which the legalization moved 0.2 um. That
-buffer alone makes the ECO route the whole block again. The
+afterwards named it ``wire21631``, the one new cell, which the legalization moved 0.2 um. It sits
+on ``run_lit_count[2]``, which an ``INVx1`` SLVT drives to four loads, and drives
+``u_out.lit_count_q[2]``'s D pin. That buffer alone makes the ECO route the whole block again. The
 first start's detailed route went 1,237 and 1,130 violations and stopped on DRT-1231 (a pin with
 no access point, on ``u_input.g_ll_bin[33].bin_count[9]``'s scan enable) about 65 minutes in
 (eco-15); ``make signoff`` named the net and started the ECO again, which went 1,237 and 1,163

@@ -89,7 +89,8 @@ What stays open, each written down with its reason:
 - Sign-off of closure pass 8's layout: `make signoff SIGNOFF_FLAGS=--record` must run to its end,
   alone on the machine. Its ECO routes the whole block again because its slew repair on the
   extraction found one slew violation and put in one buffer (`wire21631`, which its legalization
-  then moved 0.2 um); which net and at which corner was not read. With that slew mended before the
+  then moved 0.2 um) on `run_lit_count[2]`, which an `INVx1` SLVT drives to four loads and, far
+  off, `u_out.lit_count_q[2]`; the corner and the slew were not read. With that slew mended before the
   ECO, its swaps alone change no wire.
 - The port-clock steps of the tree stage and the ECO measure against the mean of the 579 port
   registers, sign-off against the mean of all 23,433 flops of `clk`. On pass 8's tree the two
