@@ -50,11 +50,12 @@ FLOW_GRT_INPUTS = $(FLOW_STAMPS)/cts.sha $(FLOW_SDC) \
 FLOW_ROUTE_INPUTS = $(FLOW_STAMPS)/grt.sha $(FLOW_SDC) $(FLOW_SCRIPT_DIR)/drt_pre.tcl \
   $(FLOW_SCRIPT_DIR)/drt_post.tcl
 
-# Hold buffers on short branches ahead of detailed routing (ps)
-# The settings go on the route stage's command line, so that the global-route
-# stage's results, which hash config.mk's routing section, stay in place.
-FLOW_ROUTE_ARGS = PRE_DETAIL_ROUTE_TCL=$(FLOW_SCRIPT_DIR)/drt_pre.tcl DRT_HOLD_MARGIN=12 DRT_HOLD_SETUP_FLOOR=60 \
-  DRT_HOLD_ROUNDS=40 DRT_HOLD_DEEP=30
+# Slew repair (margin in % of the limit) and hold buffers on short branches
+# (ps) ahead of detailed routing (drt_pre.tcl). The settings go on the route
+# stage's command line, so that the global-route stage's results, which hash
+# config.mk's routing section, stay in place.
+FLOW_ROUTE_ARGS = PRE_DETAIL_ROUTE_TCL=$(FLOW_SCRIPT_DIR)/drt_pre.tcl DRT_SLEW_MARGIN=35 \
+  DRT_HOLD_MARGIN=12 DRT_HOLD_SETUP_FLOOR=60 DRT_HOLD_SETUP_FLOOR_LOW=30 DRT_HOLD_ROUNDS=40 DRT_HOLD_DEEP=30
 FLOW_FINISH_INPUTS = $(FLOW_STAMPS)/route.sha $(FLOW_SDC) \
   $(addprefix $(FLOW_SCRIPT_DIR)/,final_pre.tcl)
 FLOW_ECO_INPUTS = $(FLOW_STAMPS)/finish.sha $(FLOW_SDC) \

@@ -1,4 +1,4 @@
-# Hold buffers on short branches
+# Slew repair and hold buffers on short branches, ahead of detailed routing
 
 # The global-route stage's repair_timing -hold buffers an endpoint's own
 # input, which delays the endpoint's long paths too, and gives up where those
@@ -23,6 +23,7 @@
 set block [ord::get_db_block]
 set margin $::env(DRT_HOLD_MARGIN)
 set setup_floor $::env(DRT_HOLD_SETUP_FLOOR)
+set setup_floor_low $::env(DRT_HOLD_SETUP_FLOOR_LOW)
 set rounds $::env(DRT_HOLD_ROUNDS)
 set deep $::env(DRT_HOLD_DEEP)
 set buffer_cell BUFx2_ASAP7_75t_R
@@ -39,10 +40,10 @@ proc drt_hold_report { label } {
 }
 drt_hold_report before
 
-# Record every instance, to lock the old ones
+# Record every instance and its master, to lock the unchanged ones
 set before [dict create]
 foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
+  dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
 # Set up the detailed placer with every cell locked
@@ -60,6 +61,38 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 global_route -start_incremental
+
+# Slew repair against a limit cut by the detailed route's excess
+# The stages before repair slew on estimates with SLEW_MARGIN, 25% of the
+# limit. On route-13's layout run_lit_count[2], an INVx1 SLVT to four loads
+# and a flop 102 um off, read 227.5 ps at SS on the global-route estimate
+# and 320.5 ps on the extraction (41% more; its wire capacitance 18.6 fF
+# against 26.2), over the 320 ps limit, and sign-off read the same 320.5 ps
+# (slewprobe-01). The ECO's one slew buffer on it then cost a detailed
+# route of the whole block, which stopped on DRT-1231 (eco-15, eco-16).
+# Here the repair runs again at DRT_SLEW_MARGIN: at 35% it took 377
+# buffers and 104 resized drivers on 188 nets of route-13's global route,
+# with the worst setup and hold slack at SS unchanged (grtrepair-01). It
+# runs ahead of the hold buffers, since faster slews shorten hold paths:
+# on route-14's start it took hold at FF from +11.8 to -17.4 ps on 22
+# endpoints, and after four rounds of hold buffers at a 60 ps setup floor
+# u_huf_build.count_store[1655]'s D pin stayed at -0.1 ps, with no pin of
+# its hold path over the floor. Such a branch now takes one buffer on its
+# pin with the most setup slack over DRT_HOLD_SETUP_FLOOR_LOW.
+set_dont_use $::env(DONT_USE_CELLS)
+set cells_before [llength [$block getInsts]]
+repair_design -slew_margin $::env(DRT_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [dict get $before $name] ne [[$inst getMaster] getName] } {
+    incr resized
+  }
+}
+puts [format "drt_pre: slew repair at a %s%% margin, %d cells added and %d resized" \
+  $::env(DRT_SLEW_MARGIN) [expr { [llength [$block getInsts]] - $cells_before }] $resized]
+estimate_parasitics -global_routing
+drt_hold_report slew
 
 # Buffer every short branch of each endpoint, a round at a time
 # An endpoint can miss hold on dozens of branches, such as the inputs of one
@@ -105,19 +138,35 @@ for {set round 1} {$round <= $rounds} {incr round} {
           set best_slack $slack
         }
       }
+      # A branch with no pin over the floor takes one buffer on its pin with
+      # the most setup slack over DRT_HOLD_SETUP_FLOOR_LOW
+      set low 0
       if { $best eq "" } {
-        puts [format "drt_pre: %s hold %.1f ps, no pin with %s ps of setup" $endpoint $hold $setup_floor]
+        set best_slack $setup_floor_low
+        foreach pin $inputs {
+          set slack [get_property [get_pins $pin] slack_max]
+          if { $slack > $best_slack } {
+            set best $pin
+            set best_slack $slack
+          }
+        }
+        set low 1
+      }
+      if { $best eq "" } {
+        puts [format "drt_pre: %s hold %.1f ps, no pin with %s ps of setup" $endpoint $hold $setup_floor_low]
       } elseif { ![dict exists $pins $best] } {
-        dict set pins $best [list $endpoint $hold $best_slack]
+        dict set pins $best [list $endpoint $hold $best_slack $low]
       }
     }
   }
   dict for {pin entry} $pins {
-    lassign $entry endpoint hold setup
+    lassign $entry endpoint hold setup low
     set name drt_hold_$added
     insert_buffer -buffer_cell $buffer_cell -load_pins [get_pins $pin] -buffer_name $name -net_name ${name}_net
     incr added
-    if { $hold < $margin - $deep } {
+    if { $low } {
+      puts [format "drt_pre: %s hold %.1f ps, buffer on %s with %.1f ps of setup" $endpoint $hold $pin $setup]
+    } elseif { $hold < $margin - $deep } {
       # The buffer just put in now drives the pin
       set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter "direction==output"]
       set first [get_full_name [get_cells -of_objects $driver]]
@@ -136,10 +185,12 @@ for {set round 1} {$round <= $rounds} {incr round} {
 }
 puts "drt_pre: $added hold buffers"
 
-# Legalize the buffers with every other cell locked
+# Legalize the new and resized cells with every other cell locked
 set locked {}
 foreach inst [$block getInsts] {
-  if { [dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED" } {
+  set name [$inst getName]
+  if { [dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]
+       && [$inst getPlacementStatus] eq "PLACED" } {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }

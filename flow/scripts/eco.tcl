@@ -235,34 +235,55 @@ foreach mode [dict keys $::eco_modes] {
         lappend candidates $inst
       }
     }
+    # A cell may step twice (SLVT to LVT, then LVT to RVT) while each step
+    # gains; the list keeps its first master and its last twin.
+    set met 0
     foreach inst $candidates {
       set name [$inst getName]
-      set master [[$inst getMaster] getName]
-      set twin [eco_hold_twin $master]
-      if { $twin eq "" } {
-        continue
-      }
-      set slack_before [eco_hold_endpoint_slack $endpoint]
-      set worst_hold_before [sta::worst_slack -min]
-      set worst_setup_before [sta::worst_slack -max]
-      set through_before [eco_hold_setup_through $inst]
-      $inst swapMaster [$::db findMaster $twin]
-      set slack_after [eco_hold_endpoint_slack $endpoint]
-      set worst_hold_after [sta::worst_slack -min]
-      set worst_setup_after [sta::worst_slack -max]
-      set through_after [eco_hold_setup_through $inst]
-      set floor [expr { min($hold_floor, $through_before) }]
-      if { $slack_after > $slack_before + 0.1 && $worst_hold_after >= $worst_hold_before - 0.01
-           && $worst_setup_after >= $worst_setup_before - 0.01 && $through_after >= $floor } {
-        lappend hold_swaps [list $name $master $twin [get_full_name $endpoint] $mode \
-          [format %.1f $slack_before] [format %.1f $slack_after] [format %.1f $through_before] [format %.1f $through_after]]
-        puts [format "eco: hold swap %s %s to %s, %s (%s) hold %.1f to %.1f ps, setup through it %.1f to %.1f ps" \
-          $name $master $twin [get_full_name $endpoint] $mode $slack_before $slack_after $through_before $through_after]
-        if { $slack_after >= $::env(ECO_HOLD_MARGIN) } {
+      set first [[$inst getMaster] getName]
+      set first_slack ""
+      set first_through ""
+      while { 1 } {
+        set master [[$inst getMaster] getName]
+        set twin [eco_hold_twin $master]
+        if { $twin eq "" } {
           break
         }
-      } else {
-        $inst swapMaster [$::db findMaster $master]
+        set slack_before [eco_hold_endpoint_slack $endpoint]
+        set worst_hold_before [sta::worst_slack -min]
+        set worst_setup_before [sta::worst_slack -max]
+        set through_before [eco_hold_setup_through $inst]
+        $inst swapMaster [$::db findMaster $twin]
+        set slack_after [eco_hold_endpoint_slack $endpoint]
+        set worst_hold_after [sta::worst_slack -min]
+        set worst_setup_after [sta::worst_slack -max]
+        set through_after [eco_hold_setup_through $inst]
+        set floor [expr { min($hold_floor, $through_before) }]
+        if { !($slack_after > $slack_before + 0.1 && $worst_hold_after >= $worst_hold_before - 0.01
+               && $worst_setup_after >= $worst_setup_before - 0.01 && $through_after >= $floor) } {
+          $inst swapMaster [$::db findMaster $master]
+          break
+        }
+        if { $first_slack eq "" } {
+          set first_slack $slack_before
+          set first_through $through_before
+        }
+        set kept_slack $slack_after
+        set kept_through $through_after
+        puts [format "eco: hold swap %s %s to %s, %s (%s) hold %.1f to %.1f ps, setup through it %.1f to %.1f ps" \
+          $name $master $twin [get_full_name $endpoint] $mode $slack_before $slack_after $through_before $through_after]
+        if { $kept_slack >= $::env(ECO_HOLD_MARGIN) } {
+          set met 1
+          break
+        }
+      }
+      set last [[$inst getMaster] getName]
+      if { $last ne $first } {
+        lappend hold_swaps [list $name $first $last [get_full_name $endpoint] $mode \
+          [format %.1f $first_slack] [format %.1f $kept_slack] [format %.1f $first_through] [format %.1f $kept_through]]
+      }
+      if { $met } {
+        break
       }
     }
   }
