@@ -7,18 +7,14 @@ clocks, resets and scan connect on the east edge. The die is 265.842 x 190.620 u
 with the core 1.08 um inside it on every side. ``make views`` builds the views below from the final
 layout.
 
-The figures on this page name the run that produced them. They come from the layout of the current
-RTL, closure pass 7, which is not signed off: its closing run signoff-14 (``make signoff
-SIGNOFF_FLAGS=--record`` at commit eff94fe) failed port skew at SS (70.7 ps at
-``g_lane[2].u_lane.g_half[5].half_word[3]`` against 62.5 ps) and clock slew at TT (61.3 ps against
-60 ps on 12 clock pins), and the floorplan check failed utilization (58.79% against 58%); every
-other check passed. Runs synth-10 to finish-10 built that layout, every stage again from
-synthesis, and route-12 routed it. The ECO (eco-13) swapped four launching ``SDFHx1``
-registers from LVT to RVT to mend hold, and the setup ECO (eco_setup-07) swapped three cells for
-their faster twins of the same outline and pin shapes. No cell moved and no wire changed in
-either. The views below are those of that layout (views-05). Closure pass 8 has since built the
-clock tree and every stage after it again (cts-18 to finish-11); its layout has not been through
-the ECO or the sign-off command, and no views were written from it.
+The figures on this page name the run that produced them. They come from the signed-off layout of
+the current RTL, closure pass 9: its closing run signoff-15 (``make signoff SIGNOFF_FLAGS=--record``
+at commit 835f265) and the release run signoff-16 passed every check of the sign-off command, and the
+project's own checks passed beside the closing run. Runs synth-10 to grt-16 built that layout through
+global routing, and route-15 routed it. The ECO (eco-18) swapped ten cells for their slower twins of
+the same outline and pin shapes to mend hold, and the setup ECO (eco_setup-08) six for their faster
+twins. No cell moved and no wire changed in either. The views below are those of that layout
+(views-06).
 
 Hand-off views
 --------------
@@ -56,10 +52,10 @@ clock port's driving cell into every arc. The SDC views keep the driving cell (`
 on every input) and the 5 fF load on every output that sign-off used. The SDC and Liberty views give
 times in ps and capacitance in fF, the kit's units, and the SDC views do not set them. Each SDC view
 ties the budgets to the register nearest the mean arrival as found on the flow's parasitics at SS.
-Each SDC view names that register in its ``-reference_pin`` options. On closure pass 7's layout (views-05)
-the functional and capture views take ``u_input.g_ll_bin[12].bin_count[8]`` for ``clk``, and the
-shift view takes ``u_apb.depth_thresh[15]``. All three take ``u_apb.config_transfer_q[46]`` for
-``apb_pclk``. Sign-off chooses its own reference on its own
+Each SDC view names that register in its ``-reference_pin`` options. On closure pass 9's layout (views-06)
+the functional and capture views take ``u_cost.u_fse.g_table[0].g_bank[1].cumul_bank[175]`` for
+``clk``, and the shift view takes ``u_cost.u_fse.fse_cost[4]``. All three take
+``u_apb.depth_level_q[13]`` for ``apb_pclk``. Sign-off chooses its own reference on its own
 extraction, which may be a different register of the same mean arrival.
 
 The memories have only typical Liberty views and LEF abstracts. Every path through a memory is
@@ -149,10 +145,10 @@ The constraints carry two kinds of exception:
   This bounds the assertion through the reset synchronizer and the gates that force the valid and
   ready outputs low. The path from ``apb_presetn`` to ``apb_pready`` is bounded by one APB period
   (10,000 ps) instead, in every mode, because that port also carries the 4 ns APB output budget,
-  which one core period cannot hold. Sign-off run signoff-14 meets every bound of both kinds.
+  which one core period cannot hold. Sign-off run signoff-15 meets every bound of both kinds.
 
 The models place the block's clock insertion on the clock pins, and give the reset arcs. The
-figures below were read from the models of closure pass 7's layout (views-05). Each arc is the ``cell_rise`` and
+figures below were read from the models of closure pass 9's layout (views-06). Each arc is the ``cell_rise`` and
 then the ``cell_fall`` value at the third load point of its table, 5.76 fF. Each insertion range
 runs from the smaller of the rise and fall values of the pin's ``min_clock_tree_path`` to the
 larger of those of its ``max_clock_tree_path``.
@@ -160,10 +156,10 @@ larger of those of its ``max_clock_tree_path``.
 ========================================== ========== ==========
 Arc                                        SS (ps)    FF (ps)
 ========================================== ========== ==========
-``clk`` insertion, least to greatest       336 to 615 207 to 364
-``apb_pclk`` insertion, least to greatest  85 to 105  51 to 59
-``clk`` to ``out_valid``                   705, 701   420, 422
-``rst_n`` to ``lit_ready``                 433, 463   246, 255
+``clk`` insertion, least to greatest       380 to 587 231 to 349
+``apb_pclk`` insertion, least to greatest  85 to 103  51 to 58
+``clk`` to ``out_valid``                   713, 709   420, 422
+``rst_n`` to ``lit_ready``                 420, 447   241, 250
 ``apb_presetn`` to ``apb_pready``          165, 177   84, 86
 ========================================== ========== ==========
 
@@ -212,7 +208,7 @@ The stated throughput, one 4 KiB block every 2,048 cycles at four Huffman lanes,
 the match finder delivers each block within 1,816 cycles of its first word being accepted. Intake
 and the rest of the pipeline then fit in two block intervals. The bench's ``paced`` run, whose
 source takes exactly that long for each block, measures 1,826 cycles a block, and its full-rate
-``workload`` run 826 cycles (the bench of signoff-14). A slower match finder lowers the block rate
+``workload`` run 826 cycles (the bench of signoff-15). A slower match finder lowers the block rate
 and corrupts nothing. The block is built with four lanes. At two lanes the bound would be 2,840
 cycles.
 
@@ -237,8 +233,9 @@ Scan
 
 Every flop but the four reset-synchronizer flops is a scan flop, stitched by location into 17
 chains. Chains 0 to 15 are clocked by ``clk`` and chain 16 by ``apb_pclk``. The lengths below are
-those of the stitching report of closure pass 7's placement (place-21), which closure pass 8 keeps, and ``scripts/check_scan.sh``
-found the same lengths when it traced the final layout (signoff-14).
+those of the stitching report of closure pass 7's placement (place-21), which closure passes 8 and 9
+keep, and ``scripts/check_scan.sh`` found the same lengths when it traced the final layout
+(signoff-15).
 
 ==================================== ============ ==========
 Chains                               Clock        Flops each
@@ -253,7 +250,7 @@ run both clocks at 100 MHz, driving and sampling the scan ports 3 ns after the e
 opens every clock gate. To capture, you lower ``scan_en`` and keep ``scan_mode`` high. The scan
 flops have inverting outputs, so a chain of L flops returns each ``scan_in`` bit L cycles later,
 inverted when L is odd. The longest chains load in 1,465 cycles (14.65 us). ``check_scan.sh``
-shifted 5,596 bits through all 17 chains of the final layout with no error (signoff-14), with both
+shifted 5,596 bits through all 17 chains of the final layout with no error (signoff-15), with both
 clocks driven from one 100 MHz source. No scan DEF is delivered, and the chains can be traced in
 the netlist from each ``scan_in`` to its ``scan_out``.
 
@@ -275,19 +272,19 @@ the SS supply of 0.63 V, with the activity of the bench's sustained workload.
 ======== ==================== ============================ ===================== ==========
 Rail     Block's drop         Place                        Left of 3% for you    Run
 ======== ==================== ============================ ===================== ==========
-``VDD``  1.75% (11.0 mV)      107.1, 165.5 um, histogram   1.25%                 signoff-14
+``VDD``  1.75% (11.0 mV)      107.1, 165.5 um, histogram   1.25%                 signoff-15
                               macro of lane 2
-``VSS``  1.66% (10.4 mV)      78.7, 165.5 um, histogram    1.34%                 signoff-14
+``VSS``  1.66% (10.4 mV)      78.7, 165.5 um, histogram    1.34%                 signoff-15
                               macro of lane 0
 ======== ==================== ============================ ===================== ==========
 
 These figures are sign-off's static drop on the final layout, with the workload's activity and
 ideal supplies at the 18 M9 pin shapes of each rail.
 
-The workload draws 80.2 mW at SS on the final layout (signoff-14). The memories' part of it is the
+The workload draws 80.2 mW at SS on the final layout (signoff-15). The memories' part of it is the
 power that their typical Liberty views give for the workload plus the specification's estimate of
-3 mW for each 256x128 memory and 1.5 mW for each other memory (27.0 mW); on release 1.2's layout
-that part was 65.3 mW of 80.0 mW (signoff-12), and it was not read again on this layout. The power
+3 mW for each 256x128 memory and 1.5 mW for each other memory (27.0 mW); that part is 65.3 mW of the
+80.2 mW. The power
 and the drop are therefore estimates.
 
 Approved cells
@@ -301,8 +298,8 @@ removed each cell. The flow passes the don't-use list on the command line of eve
 the platform's settings would overwrite it, and adds ``DFFHQx4``, which has no scan twin. Synthesis
 also keeps off the scan flops and clock gates, which only the scan swap and the RTL's own wrappers
 place. The clock trees use LVT buffers only, and the ECO stage swaps any SLVT cell that repair put
-on a clock net to its LVT twin. On closure pass 7's layout it found none to swap (eco-13).
+on a clock net to its LVT twin. On closure pass 9's layout it found none to swap (eco-18).
 ``scripts/check_cells.tcl`` then checks the routed database against the list, the 25% SLVT share
-and the clock-cell rule. On the final layout (signoff-14) it found no cell outside the list, 5.7%
-SLVT (8,060 of 141,296 logic cells), and no SLVT cell on any of the 2,417 clock nets. If you add
+and the clock-cell rule. On the final layout (signoff-15) it found no cell outside the list, 6.3%
+SLVT (8,054 of 127,841 logic cells), and no SLVT cell on any of the 2,384 clock nets. If you add
 cells around the block, for example port buffers, take them from the same list.

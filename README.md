@@ -6,141 +6,97 @@ prices every literal and sequence mode, builds the Huffman and FSE tables and se
 Zstandard block on a 128-bit stream. It is hardened as one flat block on ASAP7 with a restricted cell
 list at 800 MHz, with 13 SRAM macros, in a die of 265.842 x 190.620 um.
 
-![routed layout of closure pass 7: the 13 macros, the M9 straps and the routing](runs/finish-10.png)
+![routed layout of closure pass 9: the 13 macros, the M9 straps and the routing](runs/finish-12.png)
 
-The picture is the routed layout of closure pass 7 (run finish-10), drawn from the ECO's GDS by
-`make route_image`. Closure pass 8's layout (finish-11) has not been through the ECO, and no
-picture of it was drawn.
+The picture is the final layout of closure pass 9 (run finish-12), drawn from the ECO's GDS by
+`make route_image`.
 
 ## Status
 
-**The current design is not signed off.** Closure pass 8 built the clock tree and everything after
-it again on closure pass 7's placement (cts-18 to finish-11, `runs/closure-08.rst`), to mend the
-three misses of pass 7's closing run. Its closing run, `make signoff SIGNOFF_FLAGS=--record` at
-commit cef53d2, did not reach the sign-off command: the ECO ahead of it routes the whole block again
-once it adds a cell (here one slew buffer), and its detailed route stopped twice on DRT-1231 (a pin without an access
-point), which `make signoff` answers by naming the net and running the ECO again, and once on the
-machine's memory, when a CI dry run was started beside it (eco-14 to eco-16). Each start takes
-about an hour at 43 to 44 GB of the machine's 47. A fourth start (eco-17) was stopped unfinished
-at the end of the session.
+**The current design is signed off.** Closure pass 9's layout of the current RTL passed the sign-off
+command in every mode and the project's own checks: `make signoff SIGNOFF_FLAGS=--record` at commit
+835f265 gave SIGNOFF PASS with 28 checks passed (signoff-15), and `signoff run --release` on the same
+layout gave SIGNOFF PASS with the release bars (signoff-16). The floorplan check passes all 100 of
+its items on that layout, the four-state reset check, the cell check and the scan shift through all
+17 chains pass beside it. `runs/closure-09.rst` is the record of the pass, and `runs/closure-08.rst`
+and `runs/closure-07.rst` of the two before it.
 
-What pass 8 reached before the ECO, on the flow's estimates:
+Release 1.3 (tag `v1.3`) is this layout. Its RTL mends a fault of every earlier release (commit
+8332a7c, `runs/rtl-07.rst`): two writes of 1 to STATUS bit 0 while a copy was pending put the clear
+toggle back, so the error was never cleared. A write of 1 now sets a flag that the next copy carries
+as one clear. It also carries release 1.2's four mends of release 1.1's RTL (commit ed56253,
+`runs/rtl-06.rst`). The mend reached the layout by new runs of the flow (synthesis onward in pass 7,
+the clock tree onward in pass 8, detailed routing onward in pass 9), not by an ECO of an older
+layout, so no ECO script or patch stands for it.
 
-- The clock tree stage balanced the gated subtrees against the mean of all flops and hung the
-  memories behind tap buffers (below). The port registers read -44.2 to +39.4 ps from their mean,
-  which lies within 1 ps of the mean of all flops (cts-18; limit 62.5 ps on the extraction).
-- The route stage's hold hook needed 1 buffer (pass 7: 3,364), and the layout has 127,432 cells
-  (141,296) and 18,624.6 um2 of cells besides taps and macros (19,634.0): with the taps and
-  macros, 56.8% of the core against the floorplan check's 58% (route-13; the check itself has not
-  run on this layout).
-- The ECO's first start read the extraction at -17.6 ps of setup at SS, which the setup ECO's
-  swaps mended on pass 7's layout (-11.5 ps there), and +0.2 ps of hold at FF before its eight
-  swaps for slower twins (+3.3 ps after them, with no hold buffer).
-
-The closing run of the layout before it, signoff-14 on closure pass 7's layout, gave SIGNOFF FAIL:
-port skew at SS (70.7 ps at `g_lane[2].u_lane.g_half[5].half_word[3]` against 62.5 ps) and clock
-slew at TT (61.3 ps at `u_huf_build.count_store[158]` against 60 ps, 12 of 23,665 clock pins),
-with the floorplan check's utilization failed beside it (58.79% against 58%). Every other check
-passed there. `runs/closure-07.rst` is the record of that pass.
-
-The current RTL mends a fault of every earlier release (commit 8332a7c, `runs/rtl-07.rst`): two
-writes of 1 to STATUS bit 0 while a copy was pending put the clear toggle back, so the error was
-never cleared. A write of 1 now sets a flag that the next copy carries as one clear. It also
-carries release 1.2's four mends of release 1.1's RTL (commit ed56253, `runs/rtl-06.rst`). The
-mend reaches the layout by new runs of the flow (synthesis onward in pass 7, the clock tree onward
-in pass 8), not by an ECO of an older layout, so no ECO script or patch stands for it.
+How the layout was built: the flow runs stage by stage under `build/flow` (synth-10 to grt-16 for
+the stages through global routing, kept by their stamps since passes 7 and 8). The route stage's
+hook (`flow/scripts/drt_pre.tcl`) repairs slew at 35% of the limit on the global route, because on pass 8's
+layout the detailed route added 41% to one net's slew (slewprobe-01, grtrepair-01), and then buffers short hold branches; detailed
+routing ends with no violation (route-15). The ECO on the extraction then mends hold by ten swaps
+for slower twins of the same outline and setup by six swaps for faster twins, so that no cell moves
+and no wire changes (eco-18, eco_setup-08).
 
 The releases before it:
 
 - Release 1.2 (tag `v1.2` at commit ab46924, signoff-12 and signoff-13) is not signed off: the
   sign-off command passed on its layout, but the floorplan check failed its `lit_buf1` pin-side
-  item (224 of the cells on the macro's pins west of its east-facing pins, 160 east). Its RTL has
-  the STATUS fault above.
+  item. Its RTL has the STATUS fault above.
 - Release 1.1 (tag `v1.1` at commit 0c0d0a2, signoff-09) is signed off, and its RTL has the STATUS
   fault and the four faults that release 1.2 mended.
 - Release 1.0 (tag `v1.0` at commit 97817b2, signoff-05) is not signed off.
 
-What closure pass 8 changed in the flow (commits 493a15e and 1c8b897):
-
-- Memory taps: each memory's clock buffer hangs behind a tap buffer beside the tree buffer two
-  levels above the nearest leaf. Before, the wire to the macro loaded a register-tree net:
-  `clkbuf_3_7_0_clk_regs` took 86.6 ps where it took 35.0 without it, and `u_cost.u_fse.e1_count`
-  behind it cost pass 7 its 3,364 hold buffers.
-- Gated-subtree balancing (`flow/scripts/clock_eco.tcl`): gates whose own flops read more than
-  50 ps before the mean of all flops get buffers in front (`u_input`'s copy gate read -110 ps);
-  gates more than 50 ps late are fed from higher in the tree (the lane half-word gates, one of
-  whose flops failed the port skew).
-- A leaf of flops still reaching more than 35 um after its driver's move is split in two (the leaf
-  that failed the clock slew reached 47.5 um).
-- The hold margin on estimates is 12 ps in place of 15 for the tree, global-route and route
-  stages, and the memories' hold uncertainty 48 ps in place of 45, so that they keep 50 ps. At 15
-  the final layout of pass 7 carried 29,489 hold buffers, 4.33% of the core (areaprobe-01).
-
-What closure pass 7 changed in the flow:
-
-- A hook after the resize step (`flow/scripts/resize_post.tcl`) moves each buffer that a macro's
-  pin net hangs behind the macro, and that drives another macro's pin, in front of the macro's
-  pins. `lit_buf1`'s item read 7 cells west and 362 east on pass 7's final layout.
-- The hold hook ahead of detailed routing (`flow/scripts/drt_pre.tcl`) takes up to 1,000 paths an
-  endpoint and runs up to 40 rounds, with two buffers on a branch more than 30 ps under its margin.
-
 What stays open, each written down with its reason:
 
-- Sign-off of closure pass 8's layout: `make signoff SIGNOFF_FLAGS=--record` must run to its end,
-  alone on the machine. Its ECO routes the whole block again because its slew repair on the
-  extraction found one slew violation and put in one buffer (`wire21631`, which its legalization
-  then moved 0.2 um) on `run_lit_count[2]`, which an `INVx1` SLVT drives to four loads and, far
-  off, `u_out.lit_count_q[2]`; the corner and the slew were not read. With that slew mended before the
-  ECO, its swaps alone change no wire.
-- The port-clock steps of the tree stage and the ECO measure against the mean of the 579 port
-  registers, sign-off against the mean of all 23,433 flops of `clk`. On pass 8's tree the two
-  means lie within 1 ps of each other on the flow's estimates (cts-18); on the extraction they
-  have not been compared.
-- The ECO's detailed route of the whole block stops on DRT-1231 on nets that it did not touch
-  (scan-enable nets and their neighbours); `make signoff` names them and starts again, at most
-  three times.
+- The ECO's detailed route of the whole block, which it needs whenever it adds a cell, has not
+  converged on this block: it stopped on DRT-1231 at pins of nets that it did not touch (eco-02,
+  eco-15, eco-16) or was stopped unconverged (eco-08). Of the closing layouts of passes 4 to 9, only
+  pass 8's needed a new cell in the ECO (one slew buffer). A later change whose ECO adds a cell has no working route in the ECO.
+- The route stage's hold hook left `u_huf_build.count_store[1655]`'s D pin at -0.1 ps at FF on the
+  estimates, with no pin of its hold path over 30 ps of setup (route-15); the extraction put it
+  above the ECO's 3 ps margin, and sign-off's worst hold is +3.5 ps at FF elsewhere.
 - The `seq_buf1` pin-side item of the floorplan check stays open on the placed database that CI
-  checks (2,904 cells west of 5,073, nearly all on the clock net before the tree); it passed on
-  pass 7's final layout (111 west, 166 east).
-- The ECO's detailed router has not converged on this block when the ECO adds buffers (eco-08),
-  and in the session that swaps cells the extractor leaves out the nets on those cells (eco-09).
+  checks (2,904 cells west of 5,073, nearly all on the clock net before the tree); it passes on
+  the final layout (115 west, 162 east).
+- In the ECO session that swaps cells, the extractor leaves out the nets on those cells (eco-09);
+  the ECO therefore keeps the finished layout's extraction when it changes no wire.
 - Mutants 92, 94, 98 and 106 survive with their written reasons in `doc/design_review.rst`, and
   design-review row D5 stays open.
-- `signoff run --release` has not been run on a layout of the current RTL.
 
 ## Targets and results
 
-Every figure below comes from closure pass 7's layout, the last layout of the current RTL that the
-sign-off command read, which is not signed off: the closing run signoff-14 (`make signoff SIGNOFF_FLAGS=--record` at commit eff94fe,
-with the ECO eco-13, the setup ECO eco_setup-07 and the project's own checks beside `signoff run`),
-and the stages before it, synth-10 to finish-10. The runs are in `runs/runs.csv`, with records in
-`runs/closure-07.rst` and `runs/rtl-07.rst`. Misses are in bold.
+Every figure below comes from closure pass 9's layout, signed off: the closing run signoff-15
+(`make signoff SIGNOFF_FLAGS=--record` at commit 835f265, with the ECO eco-18, the setup ECO
+eco_setup-08 and the project's own checks beside `signoff run`), the release run signoff-16, and
+the stages before them (synth-10 to route-15 and finish-12). The runs are in `runs/runs.csv`, with
+records in `runs/closure-09.rst`, `runs/closure-08.rst`, `runs/closure-07.rst` and
+`runs/rtl-07.rst`.
 
 | Target | Goal | Measured | Run |
 |---|---|---|---|
-| Function | exact Zstandard blocks | 12 of 12 bench runs pass, byte for byte against the model, with each build's length equal to the cycle model's (bench check, 16 of 16 items); the final netlist passes the same runs in gate-level simulation (24 of 24 items); the two-lane case passes on a copy of the RTL at `HUF_LANES` = 2 | signoff-14, rtl-07 |
-| Block interval at four lanes | at most 2,048 cycles | 826 cycles (text with matches), 1,826 paced at the delivery bound | bench of signoff-14 |
-| Build stage | at most 1,000 cycles | 645 cycles at worst by the exact cycle model, which the bench holds each build to | `model/zenc_cycles.py`, bench of signoff-14 |
-| Cells | about 50,000 (at most 100,000 by the limits) | 110,198 synthesized; 141,296 on the final layout, 3,364 of them hold buffers of the route stage | synth-10, route-12, signoff-14 |
-| SLVT share | at most 25% | 5.7% of logic cells (8,060 of 141,296) | `scripts/check_cells.tcl` in signoff-14 |
-| Die outline | 50,600 to 50,700 um2 at 1.38 to 1.42 | 50,674.8 um2, 265.842 x 190.620 um (1.395), fixed at RTL freeze | signoff-14 |
-| Core clock, SS 0.63 V 100 C | 800 MHz | met in every mode at every corner on extraction; worst setup slack +5.7 ps (`func`, SS), after three setup swaps (-11.5 ps before them) | eco_setup-07, signoff-14 |
-| Reset to `apb_pready` | within one APB period | met in every mode under its 10 ns bound | signoff-14 |
-| Hold, SS and FF | no negative slack | met in every mode at every corner, on extraction; worst +3.4 ps, after the ECO's four same-footprint swaps (-1.7 ps before them) | eco-13, signoff-14 |
-| Slew, capacitance | within Liberty's limits | no pin over either limit at any corner (19 of 19 items) | signoff-14 |
-| Clock slew at TT | at most 60 ps | **61.3 ps at `u_huf_build.count_store[158]`; 12 of 23,665 clock pins over** | signoff-14 |
-| Port buffers | a buffer at every port | passes | signoff-14 |
-| Routing | M2 to M7, no overflow, no DRC | global route without overflow (22.17% of the resource); detailed routing ends with no violation; sign-off's `routing` check passes (0 opens, 0 shorts, 0 violations) | grt-15, route-12, signoff-14 |
-| DRC | no marker beyond a stock block's | none beyond a stock block's (108 of 540 windows, the deck's sample) | signoff-14 |
-| LVS (metal traced to cell pins; the kit has no deck) | no difference | passes (7 of 7 items) | signoff-14 |
-| Static IR drop | at most 3% per rail | 1.75% (VDD) and 1.66% (VSS) at the workload's 80.2 mW | signoff-14 |
-| Netlist against RTL | equal | `rtl` check passes (7 of 7 items: 177 of 177 outputs and 23,760 of 23,797 registers proved equal, 37 compare points resting on 20,000 random cycles, 0 differences in 64 random runs) | signoff-14 |
-| Cells outside the approved list | none in the routed database | none, and no SLVT cell on any of the 2,417 clock nets | `scripts/check_cells.tcl` in signoff-14 |
-| Port registers | within 62.5 ps of the mean clock arrival | **70.7 ps at SS** (`g_lane[2].u_lane.g_half[5].half_word[3]`, 1 of 579 over); 48.5 ps at TT and 40.2 ps at FF | signoff-14 |
-| Scan | 17 chains, every chain shifts | 9 x 1,464, 7 x 1,465 and 1 x 230 flops; 5,596 bits shifted through all 17 chains with their port buffers | `scripts/check_scan.sh` in signoff-14 |
-| Mutants | 85% of 30 and 70% of 20 | 30 of 30 and 16 of 20 caught (2 of 2 items); survivors 92, 94, 98 and 106 keep their written reasons | signoff-14 |
-| Coverage | 90% of lines and branches | 99.3% of lines and 98.3% of branches (3 of 3 items) | signoff-14 |
-| Floorplan targets | utilization, aspect, pins, keep-outs, layers, chains | **99 of 100** items pass on the final layout; **utilization 58.79%** against the band of 51 to 58%; the `lit_buf1` pin-side item passes (7 cells west, 362 east) | `scripts/check_floorplan.tcl` in signoff-14 |
+| Function | exact Zstandard blocks | 12 of 12 bench runs pass, byte for byte against the model, with each build's length equal to the cycle model's (bench check, 16 of 16 items); the final netlist passes the same runs in gate-level simulation (24 of 24 items); the two-lane case passes on a copy of the RTL at `HUF_LANES` = 2 | signoff-15, rtl-07 |
+| Block interval at four lanes | at most 2,048 cycles | 826 cycles (text with matches), 1,826 paced at the delivery bound | bench of signoff-15 |
+| Build stage | at most 1,000 cycles | 645 cycles at worst by the exact cycle model, which the bench holds each build to | `model/zenc_cycles.py`, bench of signoff-15 |
+| Cells | about 50,000 (at most 100,000 by the limits) | 110,185 synthesized (101,798 logic cells, buffers and ties aside, against the limits' 150,000); 127,841 on the final layout, with the route stage's 377 slew and 33 hold buffers | synth-10, route-15, signoff-15 |
+| SLVT share | at most 25% | 6.3% of logic cells (8,054 of 127,841) | `scripts/check_cells.tcl` in signoff-15 |
+| Die outline | 50,600 to 50,700 um2 at 1.38 to 1.42 | 50,674.8 um2, 265.842 x 190.620 um (1.395), fixed at RTL freeze | signoff-15 |
+| Core clock, SS 0.63 V 100 C | 800 MHz | met in every mode at every corner on extraction; worst setup slack +6.3 ps (`func`, SS), after six setup swaps (-10.9 ps before them) | eco_setup-08, signoff-15 |
+| Reset to `apb_pready` | within one APB period | met in every mode under its 10 ns bound | signoff-15 |
+| Hold, SS and FF | no negative slack | met in every mode at every corner, on extraction; worst +3.5 ps at FF, after the ECO's ten same-footprint swaps (-1.5 ps before them) | eco-18, signoff-15 |
+| Slew, capacitance | within Liberty's limits | no pin over either limit at any corner (19 of 19 items); worst slew 240.6 ps at SS against 320 | signoff-15 |
+| Clock slew at TT | at most 60 ps | 51.5 ps at `u_huf_build.count_store[809]`; 0 of 23,665 clock pins over | signoff-15 |
+| Port buffers | a buffer at every port | passes | signoff-15 |
+| Routing | M2 to M7, no overflow, no DRC | global route without overflow (21.84% of the resource); detailed routing ends with no violation; sign-off's `routing` check passes (0 opens, 0 shorts, 0 violations) | grt-16, route-15, signoff-15 |
+| DRC | no marker beyond a stock block's | none beyond a stock block's (0 markers of the deck's 258 rules beyond them; 3 of 3 items) | signoff-15 |
+| LVS (metal traced to cell pins; the kit has no deck) | no difference | passes (7 of 7 items) | signoff-15 |
+| Static IR drop | at most 3% per rail | 1.75% (VDD) and 1.66% (VSS) at the workload's 80.2 mW | signoff-15 |
+| Netlist against RTL | equal | `rtl` check passes (7 of 7 items: 177 of 177 outputs and 23,760 of 23,797 registers proved equal, 37 compare points resting on 20,000 random cycles, 0 differences in 64 random runs) | signoff-15 |
+| Cells outside the approved list | none in the routed database | none, and no SLVT cell on any of the 2,384 clock nets | `scripts/check_cells.tcl` in signoff-15 |
+| Port registers | within 62.5 ps of the mean clock arrival | 43.0 ps at SS, 38.0 ps at TT and 36.7 ps at FF (0 of 579 over) | signoff-15 |
+| Scan | 17 chains, every chain shifts | 9 x 1,464, 7 x 1,465 and 1 x 230 flops; 5,596 bits shifted through all 17 chains with their port buffers | `scripts/check_scan.sh` in signoff-15 |
+| Mutants | 85% of 30 and 70% of 20 | 30 of 30 and 16 of 20 caught (2 of 2 items); survivors 92, 94, 98 and 106 keep their written reasons | signoff-15 |
+| Coverage | 90% of lines and branches | 99.3% of lines and 98.3% of branches (3 of 3 items) | signoff-15 |
+| Floorplan targets | utilization, aspect, pins, keep-outs, layers, chains | 100 of 100 items pass on the final layout; utilization 56.86% against the band of 51 to 58%; the `lit_buf1` pin-side item passes (7 cells west, 325 east) | `scripts/check_floorplan.tcl` in signoff-15 |
 
 ## Using it
 
@@ -158,7 +114,7 @@ never committed.
 | `make eco` | the ECO on the finished layout's extraction: slew and load repair; hold judged in each mode of sign-off and mended first by swapping cells on the failing path for their slower twins of the same outline (no cell moves, no wire changes), then by hold buffers only where hold still misses, rerouted where a net changes; LVT clock cells as a guard and port-register clock branches; then the setup ECO, which applies those swaps and swaps cells on paths under 5 ps of setup for their faster twins of the same footprint; written as a layout of its own (`base_eco`) |
 | `make views` | the hand-off views of the final layout under `build/views`: GDS, abstract LEF, Liberty at SS and FF, netlist, SPEF and each mode's SDC |
 | `make rtl_replay` | the RTL and the synthesized netlist in lock step over the bench's runs |
-| `make signoff` | everything from a clean checkout to GDS and the ECO (run again, at most twice, while it names nets that it must route again), then the project's own checks on the routed database and `signoff run` in every mode (`SIGNOFF_FLAGS=--record` records the closing run's figures in `runs/signoff.csv`); the project's own checks run beside the sign-off command; it runs outside CI. On this machine the stages from synthesis through the finished layout took 3 h 36 min (synth-10 to finish-10, 10:52 to 14:28), 19 min of it in two starts of the route stage that were stopped, the first in its first detailed-routing pass and the second in the hold hook, with a 46.9 GB peak in detailed routing of the 47 GB machine (route-12); closure pass 8's stages from the clock tree through the finished layout took 2 h 18 min (cts-18 to finish-11, 17:24 to 19:42), and each start of its ECO's whole-block detailed route about an hour at up to 44 GB, so that nothing may run beside it (eco-14); the closing run after them, with the ECO, took 1 h 2 min (signoff-14); release 1.0's run from a clean clone took 7 h 31 min on an earlier machine (release-01) |
+| `make signoff` | everything from a clean checkout to GDS and the ECO (run again, at most twice, while it names nets that it must route again), then the project's own checks on the routed database and `signoff run` in every mode (`SIGNOFF_FLAGS=--record` records the closing run's figures in `runs/signoff.csv`); the project's own checks run beside the sign-off command; it runs outside CI. On this machine the stages from synthesis through the finished layout took 3 h 36 min (synth-10 to finish-10, 10:52 to 14:28), 19 min of it in two starts of the route stage that were stopped, the first in its first detailed-routing pass and the second in the hold hook, with a 46.9 GB peak in detailed routing of the 47 GB machine (route-12); closure pass 8's stages from the clock tree through the finished layout took 2 h 18 min (cts-18 to finish-11, 17:24 to 19:42), and each start of its ECO's whole-block detailed route about an hour at up to 44 GB, so that nothing may run beside it (eco-14); closure pass 9's route stage took 1 h 24 min at a 42.3 GB peak (route-15), its finish, ECO and setup ECO 28 min (finish-12 to eco_setup-08, 02:21 to 02:49) and the closing run after them 33 min (signoff-15); release 1.0's run from a clean clone took 7 h 31 min on an earlier machine (release-01) |
 
 ## Own checks
 
@@ -181,6 +137,7 @@ release 1.0, so the project's own scripts do; each of the first four stands as a
 | Hold slack at FF of every register's D and SI pin on global-route estimates or on an extraction (a probe that prints figures; it judges nothing) | `scripts/hold_probe.tcl` | a database that does not exist (it stops with an error) |
 | The clock-tree stage's tree and completion steps without timing repair on a placed database, by clock gate, with the port registers against the mean of all flops, and the hold histogram of such a tree at one corner (a probe that prints figures; it judges nothing) | `scripts/tree_probe.tcl` | a database that does not exist (it stops with an error) |
 | Cell area by kind (macros, fill, taps, decap, hold buffers, clock tree, other) as a share of the core (a probe that prints figures; it judges nothing) | `scripts/area_probe.tcl` | a database that does not exist (it stops with an error) |
+| Data-pin slew at one corner on an extraction or a global route, the count of input pins over 200 to 300 ps, and what a slew repair at a given margin adds and resizes (a probe that prints figures; it judges nothing) | `scripts/slew_probe.tcl` | a database that does not exist (it stops with an error) |
 | RTL and netlist equal, in place of the `rtl` check while that was a `tool:` row (release 1.0; the check passes on pass 2's layouts, rtl-05 and signoff-06) | `scripts/rtl_replay.sh` | a netlist copy with one flop's D input tied low; the final netlist as OpenROAD writes it, whose instances its reader cannot parse (replay-02) |
 
 ## Layout of the repository
